@@ -37,6 +37,8 @@ PINS_SETTINGS := LINK_PIN_LAYER WEST_PIN_LAYER LINK_PIN_PITCH WEST_PIN_PITCH MAC
 PDN_SETTINGS := SRAM_MASTER MACRO_HALO
 SCAN_SETTINGS := MVREF_DONT_USE
 PLACE_SETTINGS := MVREF_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
+  SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT MAX_REPAIR_UTILIZATION SRAM_MASTER
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -60,7 +62,7 @@ run_openroad = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
 RTL_INPUTS = $(MVREF_RTL)/files.f $(VERILOG_FILES)
 
-.PHONY: synth floorplan pins pdn scan gpl place ci-flow early flow-clean
+.PHONY: synth floorplan pins pdn scan gpl place cts ci-flow early flow-clean
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in $(MVREF_RTL)/files.f"; exit 1; }
@@ -94,6 +96,10 @@ gpl: scan
 place: gpl
 	$(call run_stage,place,$(STAMPS)/gpl flow/common.tcl flow/place.tcl $(SDC_FILE),$(PLACE_SETTINGS),\
 	  $(MVREF_BUILD)/3_3_dpl.odb,$(call run_openroad,place,3_3_dpl))
+
+cts: place
+	$(call run_stage,cts,$(STAMPS)/place flow/common.tcl flow/corners.tcl flow/cts.tcl $(SDC_FILE),$(CTS_SETTINGS),\
+	  $(MVREF_BUILD)/4_1_cts.odb,$(call run_openroad,cts,4_1_cts))
 
 ci-flow: gpl
 	python3 scripts/check_floorplan.py --odb $(MVREF_BUILD)/3_2_gpl.odb

@@ -21,6 +21,19 @@ export WEST_PIN_PITCH = 0.192
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# CLOCK TREE
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_LAYERS = M5-M6
+export CLOCK_WIRE_LAYER = M5
+
+# REPAIR
+# Margins in ps, as the SDC. The SRAM's pins want about 50 ps of hold, which its own Liberty gives.
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+export TNS_END_PERCENT = 100
+export MAX_REPAIR_UTILIZATION = 70
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,121 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners $build/3_3_dpl.odb
+set_kit_rc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+
+# The platform estimates clock wires at minimum width on a lower layer, about 51 ohm/um. The tree
+# runs on M5 and M6, so it is built and repaired against M5's figures.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+read_constraints $::env(SDC_FILE)
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the
+# registers. Their clock pins leave the clock net for the build and join a register leaf after it.
+set block [ord::get_db_block]
+set sram_clock_nets {}
+foreach sram [sram_instances] {
+  set pin [$sram findITerm clk]
+  dict set sram_clock_nets [$sram getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# TREE
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# A leaf net belongs to the free clk tree when no clock gate lies between it and the port.
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+set tree_masters [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_masters} {
+    continue
+  }
+  set flop_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr flop_loads
+    }
+  }
+  if {$flop_loads > 0} {
+    lappend leaves [list $net [[$driver getInst] getLocation]]
+  }
+}
+
+foreach sram [sram_instances] {
+  set pin [$sram findITerm clk]
+  set root [dict get $sram_clock_nets [$sram getName]]
+  set pin_box [$sram getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net location
+    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+    if {($best eq "" || $distance < $best_distance) && [clock_source $net] eq $root} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 840 "no leaf of the $root tree found for [$sram getName]"
+  }
+  $pin connect $best
+  utl::info FLW 841 "[$sram getName] clocked from [$best getName], [format %.1f [microns $best_distance]] um from its leaf buffer"
+}
+
+# TIMING WITH THE TREE
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew > $reports/4_1_clock_skew.txt
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# CHECKS
+check_macros
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  -corner slow > $reports/4_1_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  -corner fast > $reports/4_1_hold_paths.txt
+report_worst_slack -max > $reports/4_1_summary.txt
+report_worst_slack -min >> $reports/4_1_summary.txt
+report_tns >> $reports/4_1_summary.txt
+report_design_area >> $reports/4_1_summary.txt
+
+write_db $build/4_1_cts.odb
