@@ -109,3 +109,8 @@ early: gpl
 
 flow-clean:
 	rm -rf $(MVREF_BUILD)
+
+# One stage's script on the databases as they stand, without the digests or the stages before it.
+run-%:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
