@@ -5,9 +5,11 @@ include flow/flow.mk
 
 .PHONY: help clean
 help:
-	@echo "flow:   synth floorplan pins pdn scan gpl place"
-	@echo "ci:     ci-flow early"
-	@echo "other:  clean"
+	@echo "flow:     synth floorplan pins pdn scan gpl place cts grt route eco finish gds"
+	@echo "checks:   clock-report vt-share own-checks"
+	@echo "sign-off: signoff (everything from a clean checkout to GDS, then the command and the own checks)"
+	@echo "ci:       test ci-flow early"
+	@echo "other:    model cases clean run-STAGE"
 
 clean: flow-clean
 
@@ -21,3 +23,33 @@ cases:
 
 test:
 	signoff run signoff/mvref.toml --only lock,design,bench,coverage,mutants
+
+# OWN CHECKS
+# Targets of the specification that the sign-off command does not measure.
+INSERTION_LIMIT := 350
+SKEW_LIMIT := 80
+SLVT_LIMIT := 32
+
+.PHONY: clock-report vt-share own-checks signoff
+clock-report:
+	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+
+vt-share:
+	python3 scripts/check_vt_share.py --limit $(SLVT_LIMIT) $(MVREF_BUILD)/6_final.v | tee $(MVREF_BUILD)/reports/vt_share.txt
+
+# Every check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := clock-report vt-share
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/mvref.toml --record runs/signoff.csv || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -9,6 +9,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 read_constraints $::env(SDC_FILE)
 
+# CLOCK GATES
+source [file join [file dirname [info script]] clock_gates.tcl]
+clone_clock_gates $::env(CLOCK_GATE_GROUP) $::env(CLOCK_GATE_CELL)
+detailed_placement
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
 # registers. Their clock pins leave the clock net for the build and join a register leaf after it.
@@ -96,8 +101,10 @@ report_clock_skew > $reports/4_1_clock_skew.txt
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
+if {$::env(SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
 detailed_placement
 check_placement -verbose

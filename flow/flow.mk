@@ -10,6 +10,7 @@ LOGS := $(MVREF_BUILD)/logs
 ORFS_WORK := $(MVREF_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/mvref/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/mvref/base
+export ORFS_RESULTS
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MVREF_ROOT)/flow/config.mk \
   WORK_HOME=$(ORFS_WORK) MVREF_RTL=$(MVREF_RTL) DONT_USE_CELLS='$(MVREF_DONT_USE)'
@@ -19,14 +20,16 @@ export QT_QPA_PLATFORM = offscreen
 
 # KIT FILES
 # The platform's file lists are asked from ORFS once, so the own stages read the same views.
-KIT_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TAP_CELL_NAME TIELO_CELL_AND_PORT
-$(MVREF_BUILD)/kit.mk: flow/config.mk
+KIT_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TAP_CELL_NAME TIELO_CELL_AND_PORT FILL_CELLS
+# The file is named by the digest of config.mk and the list, so a change of either makes a new one.
+KIT_MK := $(MVREF_BUILD)/kit-$(shell cat flow/config.mk | sha256sum | cut -c1-12)-$(shell echo '$(KIT_VARIABLES)' | sha256sum | cut -c1-8).mk
+$(KIT_MK):
 	@mkdir -p $(@D)
 	$(ORFS) $(addprefix print-,$(KIT_VARIABLES)) | sed -n 's/^\([A-Z_]*\): */export \1 := /p' > $@.tmp
 	@test $$(wc -l < $@.tmp) -eq $(words $(KIT_VARIABLES))
 	mv $@.tmp $@
 
-include $(MVREF_BUILD)/kit.mk
+include $(KIT_MK)
 
 # STAGES
 # A stage runs again when the digest of its input files, its settings and the stage before it changes.
@@ -37,8 +40,12 @@ PINS_SETTINGS := LINK_PIN_LAYER WEST_PIN_LAYER LINK_PIN_PITCH WEST_PIN_PITCH MAC
 PDN_SETTINGS := SRAM_MASTER MACRO_HALO
 SCAN_SETTINGS := MVREF_DONT_USE
 PLACE_SETTINGS := MVREF_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTING_ADJUSTMENT SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN \
+  TNS_END_PERCENT MAX_REPAIR_UTILIZATION ANTENNA_MARGIN
+ECO_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS HOLD_MARGIN MAX_REPAIR_UTILIZATION ECO_SETUP_WINDOW
 CTS_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
-  SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT MAX_REPAIR_UTILIZATION SRAM_MASTER
+  CLOCK_GATE_GROUP CLOCK_GATE_CELL \
+  SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT MAX_REPAIR_UTILIZATION SRAM_MASTER
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -62,7 +69,7 @@ run_openroad = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
 RTL_INPUTS = $(MVREF_RTL)/files.f $(VERILOG_FILES)
 
-.PHONY: synth floorplan pins pdn scan gpl place cts ci-flow early flow-clean
+.PHONY: synth floorplan pins pdn scan gpl place cts grt route eco finish gds ci-flow early flow-clean
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in $(MVREF_RTL)/files.f"; exit 1; }
@@ -98,8 +105,31 @@ place: gpl
 	  $(MVREF_BUILD)/3_3_dpl.odb,$(call run_openroad,place,3_3_dpl))
 
 cts: place
-	$(call run_stage,cts,$(STAMPS)/place flow/common.tcl flow/corners.tcl flow/cts.tcl $(SDC_FILE),$(CTS_SETTINGS),\
+	$(call run_stage,cts,$(STAMPS)/place flow/common.tcl flow/corners.tcl flow/clock_gates.tcl flow/cts.tcl $(SDC_FILE),$(CTS_SETTINGS),\
 	  $(MVREF_BUILD)/4_1_cts.odb,$(call run_openroad,cts,4_1_cts))
+
+grt: cts
+	$(call run_stage,grt,$(STAMPS)/cts flow/common.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILE),$(ROUTE_SETTINGS),\
+	  $(MVREF_BUILD)/5_1_grt.odb,$(call run_openroad,global_route,5_1_grt))
+
+route: grt
+	$(call run_stage,route,$(STAMPS)/grt flow/common.tcl flow/corners.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS),\
+	  $(MVREF_BUILD)/5_2_route.odb,$(call run_openroad,detail_route,5_2_route))
+
+eco: route
+	$(call run_stage,eco,$(STAMPS)/route flow/common.tcl flow/corners.tcl flow/eco.tcl $(SDC_FILE),$(ECO_SETTINGS),\
+	  $(MVREF_BUILD)/5_3_eco.odb,$(call run_openroad,eco,5_3_eco))
+
+finish: eco
+	$(call run_stage,finish,$(STAMPS)/eco flow/common.tcl flow/finish.tcl,FILL_CELLS,\
+	  $(MVREF_BUILD)/6_final.odb,mkdir -p $(ORFS_RESULTS) && $(call run_openroad,finish,6_final))
+
+# The kit's own GDS merge streams the DEF with the cells' layouts. The SRAM has no layout in the
+# kit, so its cell stays empty (the platform's GDS_ALLOW_EMPTY).
+gds: finish
+	$(call run_stage,gds,$(STAMPS)/finish,,$(MVREF_BUILD)/6_final.gds,\
+	  rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds && \
+	  $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_gds.log && cp $(ORFS_RESULTS)/6_final.gds $(MVREF_BUILD)/6_final.gds)
 
 ci-flow: gpl
 	python3 scripts/check_floorplan.py --odb $(MVREF_BUILD)/3_2_gpl.odb

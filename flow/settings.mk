@@ -26,8 +26,13 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_LAYERS = M5-M6
 export CLOCK_WIRE_LAYER = M5
+export CLOCK_GATE_GROUP = 20
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # REPAIR
+# Setup repair can be left out for a pass that only has to show the layout's faults, because on
+# an RTL that misses by far it takes hours for little gain.
+export SETUP_REPAIR ?= 1
 # Margins in ps, as the SDC. The SRAM's pins want about 50 ps of hold, which its own Liberty gives.
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
@@ -37,3 +42,9 @@ export MAX_REPAIR_UTILIZATION = 70
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export ROUTING_ADJUSTMENT = 0.25
+export ANTENNA_MARGIN = 10
+
+# ECO
+# ps of setup miss that the routed database may still take as an ECO
+export ECO_SETUP_WINDOW = 60

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+load_stage_corners $build/5_1_grt.odb
+set_kit_rc
+if {![grt::have_routes]} {
+  utl::error FLW 860 "5_1_grt.odb holds no global route"
+}
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# A diode moves wires, so each round of antenna repair routes again.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route \
+    -output_drc $reports/5_2_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/5_2_antennas.txt
+connect_supplies
+
+write_db $build/5_2_route.odb

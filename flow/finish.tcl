@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $build/5_3_eco.odb
+set_kit_rc
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+connect_supplies
+check_supplies
+check_macros
+
+# VIEWS
+write_db $build/6_final.odb
+write_def $::env(ORFS_RESULTS)/6_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $build/6_final.v
+
+# REPORTS
+report_design_area > $reports/6_summary.txt
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/6_final.png
