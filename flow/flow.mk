@@ -126,10 +126,14 @@ finish: eco
 
 # The kit's own GDS merge streams the DEF with the cells' layouts. The SRAM has no layout in the
 # kit, so its cell stays empty (the platform's GDS_ALLOW_EMPTY).
+GDS_COMMAND = rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds && \
+  $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_gds.log && cp $(ORFS_RESULTS)/6_final.gds $(MVREF_BUILD)/6_final.gds
+
 gds: finish
-	$(call run_stage,gds,$(STAMPS)/finish,,$(MVREF_BUILD)/6_final.gds,\
-	  rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds && \
-	  $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_gds.log && cp $(ORFS_RESULTS)/6_final.gds $(MVREF_BUILD)/6_final.gds)
+	$(call run_stage,gds,$(STAMPS)/finish,,$(MVREF_BUILD)/6_final.gds,$(GDS_COMMAND))
+
+run-gds:
+	$(GDS_COMMAND)
 
 ci-flow: gpl
 	python3 scripts/check_floorplan.py --odb $(MVREF_BUILD)/3_2_gpl.odb
@@ -141,6 +145,6 @@ flow-clean:
 	rm -rf $(MVREF_BUILD)
 
 # One stage's script on the databases as they stand, without the digests or the stages before it.
-run-%:
+run-%: $(KIT_MK)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/$*.tcl 2>&1 | tee $(LOGS)/$*.log
