@@ -1,9 +1,13 @@
 include = "signoff/mvref.limits.toml"
 design = "design.json"
 
+# The final database by default; an earlier stage's for a check that needs no routing.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/mvref/1_synth.v"
-odb = "build/mvref/6_final.odb"
+odb = "build/mvref/$stage.odb"
 gds = "build/mvref/6_final.gds"
 
 # MODES
