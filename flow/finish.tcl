@@ -10,6 +10,15 @@ connect_supplies
 check_supplies
 check_macros
 
+# NAMES
+# Verilog keeps nets and instances in one name space, so a net named as an instance is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # VIEWS
 write_db $build/6_final.odb
 write_def $::env(ORFS_RESULTS)/6_final.def
