@@ -29,3 +29,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.rst_out_n", "u_core_reset_sync.stage1"]
+reason = "the core reset asserts asynchronously and is released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.rst_out_n", "u_apb_reset_sync.stage1"]
+reason = "the APB reset asserts asynchronously and is released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_apb_regs.config_valid"]
+reason = "four-phase commit handshake and the configuration-valid level, each a single level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst_out_n", "u_apb_reset_sync.rst_out_n"]
+reason = "each side learns that the other side is out of reset from the other's synchronized reset, a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held*"]
+to = ["u_apb_regs.core_config"]
+reason = "held configuration registers, stable from the commit request until its acknowledge; the core copies them only on the synchronized request"
