@@ -102,11 +102,11 @@ Descriptors enter at the north edge and lists leave at the south. The units foll
    * - ``ctx``
      - superblock context in flops, above-store prefetch and write-back, two read ports (a row and a column a cycle)
    * - ``scan``
-     - candidate formation in AV1 order from the context reads, temporal addressing and read scheduling, candidate groups to the stacks, row -1 and column -1 segments to the extra search
+     - candidate formation in AV1 order from the context reads, temporal addressing and read scheduling, candidate groups decoded for each reference, row -1 and column -1 segments to the extra search
    * - ``tscale``
      - projection of up to four field entries a cycle to all seven distances, precision lowering
    * - ``stack`` x7
-     - merge of up to four candidates a cycle, weights, found flags, ``numNearest``, ``numNew``
+     - input register of its reference's spatial group, merge of up to four candidates a cycle, weights, found flags, ``numNearest``, ``numNew``
    * - ``sort``
      - sorted buffer of two banks, ranks, extra search, mode and DRL contexts, clamps, range checks, MV difference classes and mode rates, one reference at a time
    * - ``cost_lane`` x4
@@ -152,6 +152,8 @@ Cycle 0 ends with a descriptor's handshake, and cycle k is the k-th cycle after 
      - ``out_valid`` high with LAST's list, taken at the end of the cycle
    * - 24 to 34
      - the six other lists, one every two cycles
+
+A spatial group leaves ``scan`` in the cycle before its merge, already decoded for each reference: the candidate MV of every slot, its weight, and which earlier slots carry the same MV. Each stack registers its own reference's copy, so the seven copies sit next to their stacks and the merge cycle keeps only the compare with the entries, the placement and the weight sum. Temporal groups come straight from the ``tscale`` output registers in their merge cycle. The weight that temporal candidates add to entries already in the stack (2 each) is held for one cycle and added with the next group. The cycle after the last temporal group (cycle 12 at the latest) never brings temporal candidates, so every weight is complete at the copy in cycle 17.
 
 The latency is 22 cycles against the specification's 24. A descriptor holds the stacks for cycles 3 to 16 (14 cycles) and the lanes for 14 cycles, so descriptors are admitted 14 cycles apart and a list leaves every two cycles. The sorted buffer has two banks because the next descriptor's copy (its cycle 17) falls inside the lanes' reading of the previous one.
 

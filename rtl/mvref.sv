@@ -203,30 +203,32 @@ module mvref
   );
 
   // SCAN
-  logic [1:0]        tfield_ce;
-  logic [1:0]        tfield_we;
-  logic [1:0][7:0]   tfield_addr;
-  logic [1:0][63:0]  tfield_wdata;
-  logic [1:0][63:0]  tfield_rdata;
-  logic              tread_valid;
-  logic [3:0]        tread_slot_valid;
-  logic [3:0][30:0]  tread_entry;
-  logic [3:0]        tread_first;
-  logic              sp_valid;
-  logic [3:0]        sp_slot_valid;
-  record_t [3:0]     sp_rec;
-  logic [3:0][5:0]   sp_weight;
-  logic [3:0]        sp_left;
-  logic              sp_outer;
-  logic              sp_nearest_last;
-  logic              desc_start;
-  logic              stack_done;
-  logic [5:0]        info_x8;
-  logic [11:0]       info_y8;
-  logic [1:0]        info_width;
-  logic [1:0]        info_height;
-  record_t [7:0]     info_above;
-  record_t [7:0]     info_left;
+  logic [1:0]                 tfield_ce;
+  logic [1:0]                 tfield_we;
+  logic [1:0][7:0]            tfield_addr;
+  logic [1:0][63:0]           tfield_wdata;
+  logic [1:0][63:0]           tfield_rdata;
+  logic                       tread_valid;
+  logic [3:0]                 tread_slot_valid;
+  logic [3:0][30:0]           tread_entry;
+  logic [3:0]                 tread_first;
+  logic [REFS-1:0][3:0]       sp_valid;
+  logic [REFS-1:0][3:0][12:0] sp_row;
+  logic [REFS-1:0][3:0][12:0] sp_col;
+  logic [REFS-1:0][3:0][3:0]  sp_weight;
+  logic [REFS-1:0][3:0][3:0]  sp_same;
+  logic [REFS-1:0]            sp_above;
+  logic [REFS-1:0]            sp_left;
+  logic [REFS-1:0]            sp_newmv;
+  logic                       sp_nearest_last;
+  logic                       desc_start;
+  logic                       stack_done;
+  logic [5:0]                 info_x8;
+  logic [11:0]                info_y8;
+  logic [1:0]                 info_width;
+  logic [1:0]                 info_height;
+  record_t [7:0]              info_above;
+  record_t [7:0]              info_left;
 
   scan u_scan (
     .clk              (clk),
@@ -260,11 +262,13 @@ module mvref
     .tread_entry      (tread_entry),
     .tread_first      (tread_first),
     .sp_valid         (sp_valid),
-    .sp_slot_valid    (sp_slot_valid),
-    .sp_rec           (sp_rec),
+    .sp_row           (sp_row),
+    .sp_col           (sp_col),
     .sp_weight        (sp_weight),
+    .sp_same          (sp_same),
+    .sp_above         (sp_above),
     .sp_left          (sp_left),
-    .sp_outer         (sp_outer),
+    .sp_newmv         (sp_newmv),
     .sp_nearest_last  (sp_nearest_last),
     .desc_start       (desc_start),
     .stack_done       (stack_done),
@@ -326,12 +330,6 @@ module mvref
   logic [REFS-1:0]           stack_zero_ctx;
 
   for (genvar reference = 0; reference < REFS; reference++) begin : g_stack
-    mv_t [3:0] reference_tp_mv;
-
-    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-      assign reference_tp_mv[slot] = tp_mv[slot][reference];
-    end
-
     stack #(
       .REFERENCE (reference + 1)
     ) u_stack (
@@ -341,15 +339,17 @@ module mvref
       .use_temporal    (core_config.use_temporal),
       .desc_start      (desc_start),
       .sp_valid        (sp_valid),
-      .sp_slot_valid   (sp_slot_valid),
-      .sp_rec          (sp_rec),
+      .sp_row          (sp_row),
+      .sp_col          (sp_col),
       .sp_weight       (sp_weight),
+      .sp_same         (sp_same),
+      .sp_above        (sp_above),
       .sp_left         (sp_left),
-      .sp_outer        (sp_outer),
+      .sp_newmv        (sp_newmv),
       .sp_nearest_last (sp_nearest_last),
       .tp_valid        (tp_valid),
       .tp_slot_valid   (tp_slot_valid),
-      .tp_mv           (reference_tp_mv),
+      .tp_mv           (tp_mv),
       .tp_first        (tp_first),
       .entry_mv        (stack_entry_mv[reference]),
       .entry_weight    (stack_entry_weight[reference]),

@@ -2,58 +2,60 @@
 module scan
   import mvref_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  test_enable,
-  input  config_t               cfg,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         test_enable,
+  input  config_t                      cfg,
 
-  input  logic                  desc_valid,
-  input  logic [5:0]            desc_x8,
-  input  logic [11:0]           desc_y8,
-  input  logic [1:0]            desc_width,
-  input  logic [1:0]            desc_height,
-  input  logic                  desc_top_right,
+  input  logic                         desc_valid,
+  input  logic [5:0]                   desc_x8,
+  input  logic [11:0]                  desc_y8,
+  input  logic [1:0]                   desc_width,
+  input  logic [1:0]                   desc_height,
+  input  logic                         desc_top_right,
 
-  output logic signed [4:0]     row_read_row,
-  output logic [2:0]            row_read_x,
-  input  record_t [9:0]         row_read_data,
-  output logic signed [4:0]     col_read_col,
-  output logic [2:0]            col_read_y,
-  input  record_t [7:0]         col_read_data,
+  output logic signed [4:0]            row_read_row,
+  output logic [2:0]                   row_read_x,
+  input  record_t [9:0]                row_read_data,
+  output logic signed [4:0]            col_read_col,
+  output logic [2:0]                   col_read_y,
+  input  record_t [7:0]                col_read_data,
 
-  input  logic                  load_valid,
-  input  logic [123:0]          load_entries,
-  output logic                  load_ready,
-  input  logic                  swap_valid,
-  output logic                  swap_ready,
+  input  logic                         load_valid,
+  input  logic [123:0]                 load_entries,
+  output logic                         load_ready,
+  input  logic                         swap_valid,
+  output logic                         swap_ready,
 
-  output logic [1:0]            tfield_ce,
-  output logic [1:0]            tfield_we,
-  output logic [1:0][7:0]       tfield_addr,
-  output logic [1:0][63:0]      tfield_wdata,
-  input  logic [1:0][63:0]      tfield_rdata,
+  output logic [1:0]                   tfield_ce,
+  output logic [1:0]                   tfield_we,
+  output logic [1:0][7:0]              tfield_addr,
+  output logic [1:0][63:0]             tfield_wdata,
+  input  logic [1:0][63:0]             tfield_rdata,
 
-  output logic                  tread_valid,
-  output logic [3:0]            tread_slot_valid,
-  output logic [3:0][30:0]      tread_entry,
-  output logic [3:0]            tread_first,
+  output logic                         tread_valid,
+  output logic [3:0]                   tread_slot_valid,
+  output logic [3:0][30:0]             tread_entry,
+  output logic [3:0]                   tread_first,
 
-  output logic                  sp_valid,
-  output logic [3:0]            sp_slot_valid,
-  output record_t [3:0]         sp_rec,
-  output logic [3:0][5:0]       sp_weight,
-  output logic [3:0]            sp_left,
-  output logic                  sp_outer,
-  output logic                  sp_nearest_last,
-  output logic                  desc_start,
-  output logic                  stack_done,
+  output logic [REFS-1:0][3:0]         sp_valid,
+  output logic [REFS-1:0][3:0][12:0]   sp_row,
+  output logic [REFS-1:0][3:0][12:0]   sp_col,
+  output logic [REFS-1:0][3:0][3:0]    sp_weight,        // in units of 4
+  output logic [REFS-1:0][3:0][3:0]    sp_same,          // [s][o], o < s: both carry one MV
+  output logic [REFS-1:0]              sp_above,
+  output logic [REFS-1:0]              sp_left,
+  output logic [REFS-1:0]              sp_newmv,
+  output logic                         sp_nearest_last,
+  output logic                         desc_start,
+  output logic                         stack_done,
 
-  output logic [5:0]            info_x8,
-  output logic [11:0]           info_y8,
-  output logic [1:0]            info_width,
-  output logic [1:0]            info_height,
-  output record_t [7:0]         info_above,
-  output record_t [7:0]         info_left
+  output logic [5:0]                   info_x8,
+  output logic [11:0]                  info_y8,
+  output logic [1:0]                   info_width,
+  output logic [1:0]                   info_height,
+  output record_t [7:0]                info_above,
+  output record_t [7:0]                info_left
 );
 
   // A temporal sample: cell row in the superblock row and cell column in the block's superblock.
@@ -151,6 +153,8 @@ module scan
     logic            conflict_12;
     logic [2:0]      split;
     logic [2:0][2:0] slot;
+    sample_t [2:0]   extensions;
+    sample_t         extension;
 
     grid_reads = count_grid_reads(width, height);
 
@@ -186,10 +190,12 @@ module scan
     end
 
     // joins and slots
+    extensions = plan.extension;
     for (int index = 0; index < 3; index++) begin
-      present[index] = plan.extension[index].used;
-      fits_last[index] = !last_used[sample_sram(plan.extension[index])]
-                      || last_key[sample_sram(plan.extension[index])] == sample_key(plan.extension[index]);
+      extension = extensions[index];
+      present[index] = extension.used;
+      fits_last[index] = !last_used[sample_sram(extension)]
+                      || last_key[sample_sram(extension)] == sample_key(extension);
     end
     conflict_01 = sample_sram(plan.extension[0]) == sample_sram(plan.extension[1])
                && sample_key(plan.extension[0]) != sample_key(plan.extension[1]);
@@ -232,9 +238,9 @@ module scan
     plan.extension_read[1] = plan.extension_read[0] + 3'(split[1]);
     plan.extension_read[2] = plan.extension_read[1] + 3'(split[2]);
     plan.reads = plan.extension_read[2] + 3'd1;
-    for (int index = 0; index < 3; index++) begin
-      plan.extension_slot[index] = slot[index][1:0];
-    end
+    plan.extension_slot[0] = slot[0][1:0];
+    plan.extension_slot[1] = slot[1][1:0];
+    plan.extension_slot[2] = slot[2][1:0];
     return plan;
   endfunction
 
@@ -265,13 +271,21 @@ module scan
                                        input logic [2:0] column,
                                        input logic [2:0] row,
                                        input logic [2:0] read);
-    read_t slots;
+    read_t           slots;
+    sample_t [2:0]   extensions;
+    sample_t         extension;
+    logic [2:0][2:0] extension_read;
+    logic [2:0][1:0] extension_slot;
     for (int slot = 0; slot < 4; slot++) begin
       slots[slot] = grid_sample(width, height, column, row, read, 2'(slot));
     end
+    extensions = plan.extension;
+    extension_read = plan.extension_read;
+    extension_slot = plan.extension_slot;
     for (int index = 0; index < 3; index++) begin
-      if (plan.extension[index].used && plan.extension_read[index] == read) begin
-        slots[plan.extension_slot[index]] = plan.extension[index];
+      extension = extensions[index];
+      if (extension.used && extension_read[index] == read) begin
+        slots[extension_slot[index]] = extension;
       end
     end
     return slots;
@@ -289,6 +303,7 @@ module scan
                                             input logic [3:0][1:0] size,
                                             input logic [3:0]      available);
     segment_t        segment;
+    logic [3:0][5:0] weight;
     logic [3:0][2:0] step;
     logic [1:0]      smaller;
     logic [3:0]      visited;
@@ -298,21 +313,21 @@ module scan
         case (size[slot])
           2'd0, 2'd1: begin
             step[slot] = 3'd1;
-            segment.weight[slot] = 6'd8;
+            weight[slot] = 6'd8;
           end
           2'd2: begin
             step[slot] = 3'd2;
-            segment.weight[slot] = 6'd16;
+            weight[slot] = 6'd16;
           end
           default: begin
             step[slot] = 3'd4;
-            segment.weight[slot] = 6'd32;
+            weight[slot] = 6'd32;
           end
         endcase
       end else begin
         smaller = (size[slot] < length) ? size[slot] : length;
         step[slot] = 3'd1 << smaller;
-        segment.weight[slot] = 6'd4 << smaller;
+        weight[slot] = 6'd4 << smaller;
       end
     end
     visited[0] = 1'b1;
@@ -325,6 +340,7 @@ module scan
       default: in_block = 4'b1111;
     endcase
     segment.valid = visited & in_block & available;
+    segment.weight = weight;
     return segment;
   endfunction
 
@@ -464,6 +480,21 @@ module scan
 
   // SPATIAL GROUPS
 
+  // Row -1 and column -1 take every position, or every second one of a 64-pixel side. The choice is
+  // registered a cycle ahead, because its select drives four records.
+  logic [1:0] row_select;                    // [0] positions 0 to 3, [1] even positions, in phase 2
+  logic [1:0] column_select;                 // the same for column -1, in phase 3
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_select <= 2'b00;
+      column_select <= 2'b00;
+    end else begin
+      row_select <= {desc_valid && desc_width == 2'd3, desc_valid && desc_width != 2'd3};
+      column_select <= {phase[2] && block_height == 2'd3, phase[2] && block_height != 2'd3};
+    end
+  end
+
   logic               group_valid;
   logic               group_column;
   logic               group_point;
@@ -482,51 +513,53 @@ module scan
     group_point = 1'b0;
     group_distance = 2'd1;
     point_valid = 4'b0000;
-    for (int slot = 0; slot < 4; slot++) begin
-      group_rec[slot] = above_row[slot_position(block_width, slot)];
-    end
     case (1'b1)
       phase[2]: begin
         // row -1, set above
       end
       phase[3]: begin
         group_column = 1'b1;
-        for (int slot = 0; slot < 4; slot++) begin
-          group_rec[slot] = left_column[slot_position(block_height, slot)];
-        end
       end
       phase[4]: begin
         group_point = 1'b1;
-        group_rec[0] = top_right;
         point_valid[0] = block_top_right && above_inside[1] && column_inside[{1'b0, block_column} + width_cells];
       end
       phase[11]: begin
         group_point = 1'b1;
-        group_rec[0] = top_left;
         point_valid[0] = above_inside[1] && left_inside[1];
       end
       phase[12]: begin
         group_distance = 2'd2;
-        group_rec = outer_row[0];
       end
       phase[13]: begin
         group_column = 1'b1;
         group_distance = 2'd2;
-        group_rec = outer_column[0];
       end
       phase[14]: begin
         group_distance = 2'd3;
-        group_rec = outer_row[1];
       end
       phase[15]: begin
         group_column = 1'b1;
         group_distance = 2'd3;
-        group_rec = outer_column[1];
       end
       default: begin
         group_valid = 1'b0;
       end
     endcase
+
+    // The phases are one-hot, so the records are picked with a flat AND-OR rather than a priority chain.
+    for (int slot = 0; slot < 4; slot++) begin
+      group_rec[slot] = (row_select[0] ? above_row[slot] : '0)
+                      | (row_select[1] ? above_row[2 * slot] : '0)
+                      | (column_select[0] ? left_column[slot] : '0)
+                      | (column_select[1] ? left_column[2 * slot] : '0)
+                      | (phase[4] && slot == 0 ? top_right : '0)
+                      | (phase[11] && slot == 0 ? top_left : '0)
+                      | (phase[12] ? outer_row[0][slot] : '0)
+                      | (phase[13] ? outer_column[0][slot] : '0)
+                      | (phase[14] ? outer_row[1][slot] : '0)
+                      | (phase[15] ? outer_column[1][slot] : '0);
+    end
 
     group_length = group_column ? block_height : block_width;
     for (int slot = 0; slot < 4; slot++) begin
@@ -542,28 +575,89 @@ module scan
     group_segment = walk_segment(group_length, group_size, group_inside);
   end
 
-  always_ff @(posedge clk) begin
-    sp_rec <= group_rec;
+  logic [3:0]      slot_valid;
+  logic [3:0][5:0] slot_weight;
+  logic [3:0][3:0] slot_quarter;             // weight in units of 4, every weight being a multiple of 4
+
+  assign slot_valid = group_point ? point_valid : group_segment.valid & {4{group_valid}};
+  assign slot_weight = group_point ? {4{6'd4}} : group_segment.weight;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_quarter
+    assign slot_quarter[slot] = slot_weight[slot][5:2];
+  end
+
+  // MV PAIRS
+
+  // Every pair of slots compares both MVs of both records once, for all references.
+  logic [3:0] pair_equal [4][4];             // [slot][other][{slot MV, other MV}]
+  record_t    pair_first;
+  record_t    pair_second;
+
+  always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      sp_weight[slot] <= group_point ? 6'd4 : group_segment.weight[slot];
+      pair_first = group_rec[slot];
+      for (int other = 0; other < 4; other++) begin
+        pair_second = group_rec[other];
+        pair_equal[slot][other][0] = {pair_first.mv0_row, pair_first.mv0_col} == {pair_second.mv0_row, pair_second.mv0_col};
+        pair_equal[slot][other][1] = {pair_first.mv0_row, pair_first.mv0_col} == {pair_second.mv1_row, pair_second.mv1_col};
+        pair_equal[slot][other][2] = {pair_first.mv1_row, pair_first.mv1_col} == {pair_second.mv0_row, pair_second.mv0_col};
+        pair_equal[slot][other][3] = {pair_first.mv1_row, pair_first.mv1_col} == {pair_second.mv1_row, pair_second.mv1_col};
+      end
     end
   end
 
+  // CANDIDATES BY REFERENCE
+
+  // Each group leaves decoded for every reference, and every stack registers its own copy next to it.
+  for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
+    logic [3:0]       second;                // the candidate is the record's second MV
+    logic [3:0]       carries;
+    logic [3:0]       newmv;
+    logic [3:0][12:0] row;
+    logic [3:0][12:0] column;
+    logic [3:0][3:0]  weight;                // in units of 4
+    logic [3:0][3:0]  same;
+    record_t          record;
+
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        record = group_rec[slot];
+        second[slot] = second_ref(record.ref_code) == 3'(reference + 1);
+        carries[slot] = slot_valid[slot] && (first_ref(record.ref_code) == 3'(reference + 1) || second[slot]);
+        newmv[slot] = record.newmv;
+        row[slot] = second[slot] ? record.mv1_row : record.mv0_row;
+        column[slot] = second[slot] ? record.mv1_col : record.mv0_col;
+        weight[slot] = carries[slot] ? slot_quarter[slot] : 4'd0;
+      end
+    end
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      for (genvar other = 0; other < 4; other++) begin : g_other
+        if (other < slot) begin : g_earlier
+          assign same[slot][other] = carries[slot] && carries[other] && pair_equal[slot][other][{second[slot], second[other]}];
+        end else begin : g_later
+          assign same[slot][other] = 1'b0;
+        end
+      end
+    end
+
+    assign sp_valid[reference] = carries;
+    assign sp_row[reference] = row;
+    assign sp_col[reference] = column;
+    assign sp_weight[reference] = weight;
+    assign sp_same[reference] = same;
+    assign sp_above[reference] = carries != 4'b0000 && !group_column;
+    assign sp_left[reference] = carries != 4'b0000 && group_column;
+    assign sp_newmv[reference] = (carries & newmv) != 4'b0000;
+  end
+
+  assign sp_nearest_last = phase[4];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sp_valid <= 1'b0;
-      sp_slot_valid <= 4'b0000;
-      sp_left <= 4'b0000;
-      sp_outer <= 1'b0;
-      sp_nearest_last <= 1'b0;
       desc_start <= 1'b0;
       stack_done <= 1'b0;
     end else begin
-      sp_valid <= group_valid;
-      sp_slot_valid <= group_point ? point_valid : group_segment.valid & {4{group_valid}};
-      sp_left <= {4{group_column}};
-      sp_outer <= |phase[15:11];
-      sp_nearest_last <= phase[4];
       desc_start <= phase[2];
       stack_done <= phase[16];
     end
@@ -658,13 +752,16 @@ module scan
   assign issue_active = cfg.use_temporal && |phase[6:2] && issue_read < plan_q.reads;
   assign issue_slots = phase[2] ? second_slots : ahead_q;
 
+  sample_t issue_sample;
+
   always_comb begin
     issue_used = 2'b00;
     issue_key = '0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (issue_slots[slot].used) begin
-        issue_used[sample_sram(issue_slots[slot])] = 1'b1;
-        issue_key[sample_sram(issue_slots[slot])] = sample_key(issue_slots[slot]);
+      issue_sample = issue_slots[slot];
+      if (issue_sample.used) begin
+        issue_used[sample_sram(issue_sample)] = 1'b1;
+        issue_key[sample_sram(issue_sample)] = sample_key(issue_sample);
       end
     end
   end
@@ -684,20 +781,12 @@ module scan
   assign even_word = {1'b0, load_entries[92:62], 1'b0, load_entries[30:0]};
   assign odd_word = {1'b0, load_entries[123:93], 1'b0, load_entries[61:31]};
 
-  always_comb begin
-    for (int sram = 0; sram < 2; sram++) begin
-      tfield_ce[sram] = 1'b0;
-      tfield_we[sram] = 1'b0;
-      tfield_addr[sram] = {!read_bank, load_count};
-      tfield_wdata[sram] = (1'(sram) == load_sram) ? even_word : odd_word;
-      if (read_now) begin
-        tfield_ce[sram] = word_used[sram];
-        tfield_addr[sram] = {read_bank, word_key[sram][3:1], superblock_column, word_key[sram][0]};
-      end else if (load_valid) begin
-        tfield_ce[sram] = 1'b1;
-        tfield_we[sram] = 1'b1;
-      end
-    end
+  for (genvar sram = 0; sram < 2; sram++) begin : g_port
+    assign tfield_ce[sram] = read_now ? word_used[sram] : load_valid;
+    assign tfield_we[sram] = !read_now && load_valid;
+    assign tfield_addr[sram] = read_now ? {read_bank, word_key[sram][3:1], superblock_column, word_key[sram][0]}
+                                        : {!read_bank, load_count};
+    assign tfield_wdata[sram] = (1'(sram) == load_sram) ? even_word : odd_word;
   end
 
   // A load waits for a cycle without reads. A swap waits until no read of a descriptor remains.
@@ -753,13 +842,18 @@ module scan
   assign capture_active = cfg.use_temporal && |phase[7:2] && capture_read < plan_q.reads;
   assign capture_slots = phase[2] ? first_slots : issued_q;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++) begin
-      if (capture_slots[slot].column[1]) begin
-        tread_entry[slot] <= tfield_rdata[sample_sram(capture_slots[slot])][62:32];
-      end else begin
-        tread_entry[slot] <= tfield_rdata[sample_sram(capture_slots[slot])][30:0];
-      end
+  logic [3:0] capture_present;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_capture
+    sample_t     sample;
+    logic [63:0] word;
+
+    assign sample = capture_slots[slot];
+    assign word = tfield_rdata[sample_sram(sample)];
+    assign capture_present[slot] = sample.used && row_inside[{1'b0, sample.row}] && column_inside[{1'b0, sample.column}];
+
+    always_ff @(posedge clk) begin
+      tread_entry[slot] <= sample.column[1] ? word[62:32] : word[30:0];
     end
   end
 
@@ -770,12 +864,7 @@ module scan
       tread_first <= 4'b0000;
     end else begin
       tread_valid <= capture_active;
-      for (int slot = 0; slot < 4; slot++) begin
-        tread_slot_valid[slot] <= capture_active
-                               && capture_slots[slot].used
-                               && row_inside[{1'b0, capture_slots[slot].row}]
-                               && column_inside[{1'b0, capture_slots[slot].column}];
-      end
+      tread_slot_valid <= capture_present & {4{capture_active}};
       tread_first <= {3'b000, capture_active && phase[2] && row_inside[{1'b0, block_row}] && column_inside[{1'b0, block_column}]};
     end
   end
