@@ -11,6 +11,13 @@ unset_dont_touch [scan_enable_net]
 buffer_ports -inputs
 repair_design
 
+# SETUP REPAIR
+# With ideal clocks, before the tree: sizing, Vt swaps and buffering on placed wires.
+if {$::env(SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
