@@ -11,6 +11,12 @@ unset_dont_touch [scan_enable_net]
 buffer_ports -inputs
 repair_design
 
+# Both modes hold the scan enable by case analysis, so repair takes its net for a constant and
+# leaves its 27,000 pins on one driver. The case is lifted while its tree is built.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # SETUP REPAIR
 # With ideal clocks, before the tree: sizing, Vt swaps and buffering on placed wires.
 if {$::env(SETUP_REPAIR)} {
