@@ -74,7 +74,7 @@ Every run checks each list bit for bit, the latency of every descriptor whose li
      - R8
      - descriptors before the commit costed with the old configuration and after it with the new one, ``apb_pslverr`` and unchanged read-back for held writes during the commit, ``STATUS`` pending, ``apb_pslverr`` for read-only and unmapped addresses
    * - ``review``
-     - The directed cases of the design review, five cases for the extra search and the stack weights and one for the swap (105 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D5. They are listed below.
+     - The directed cases of the design review, eight cases for the extra search, the stack weights and the reads at the frame and tile edges, and one for the swap (154 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D8. They are listed below.
      - R1, R3 to R6, R12, I5.1 to I5.5
      - list comparison and latency of each directed descriptor
    * - ``sb64``
@@ -127,8 +127,24 @@ All directed cases are in ``review`` except C1, which is in ``reset_apb``.
      - A 64x64 block at row 8, column 24 whose extra search takes an ALTREF2 cell in row 4 and a LAST3+BWDREF cell in row 6 of column -1, with components of 2048 and more.
    * - D5
      - A 32x32 block at row 0, column 4 whose column -1 starts with a LAST2+BWDREF cell of MVs (-184,312) and (184,-312), equal after sign-bias orientation, then a GOLDEN+ALTREF2 cell. LAST, LAST3 and ALTREF start the extra search with empty stacks, take the first cell's MV once and both MVs of the second, and end with a count of 3.
+   * - D6
+     - Two 16x32 blocks at row 8, columns 2 and 10, with all three extension samples, LAST at distance 2 and every other field entry invalid. Both samples of read 6 (rows 12 and 11 of the column right of the block) project to an MV that LAST's stack already holds at weight 2 in the first block and 4 in the second, and the top-left cell carries the same MV. Their weight of 4 is held a cycle and added in the top-left cell's merge, so the entry ends at 10 and 12, just ahead of a rival of 8 and 10 that row -3 completes. A stack that ORs two of these weights instead of adding them puts the rival first in one of the blocks.
+   * - D7
+     - A 32x32 block at row 12, column 20 and a 64x32 block at row 12, column 16, described seven times for each of LAST+BWDREF, LAST2+ALTREF2, LAST3+ALTREF and GOLDEN+BWDREF (28 descriptors). Each time three or four cells of row -1, column -1 or row -3 carry one MV pair with weights 4+4+4+4, 8+4+4, 8+8+8+8 or 16+8+8. These are the only groups whose weight sum needs a carry, and the sum (16 or 32) must keep its entry ahead of a rival of weight 4 in the same section.
+   * - D8
+     - Blocks in rows 0 to 2 of a tile's first superblock row, while the above window still holds the previous tile's inter records, and blocks in columns 0 to 2 of the second superblock row, while the left window holds the inter records of the superblock before (19 descriptors). Rows -1, -3 and -5 above the frame and columns -1, -3 and -5 left of the tile must add nothing.
    * - C1
      - The first commit after ``presetn``, waited for by polling ``STATUS``. Every read that shows it pending must show ``STATUS[3]`` low, also in the pclk cycles after the core has acknowledged.
+
+D6 was seen to fail on a copy of the stack that ORs the held temporal weight into the spatial group weight, and D7 on copies whose group adder loses the carry that makes a sum of 16 or of 32. The bench passed on all three copies before D6 and D7 were added. D8 was seen to fail on a copy whose row groups take rows above the frame, which ``edges`` and ``reset_core`` also catch.
+
+Surviving mutants
+-----------------
+
+``signoff run --only coverage,mutants`` catches 28 of the 30 mutants drawn over all modules (three more are proved equivalent) and all 20 in control logic. The two survivors change logic that no legal input reaches, so no case can catch them:
+
+- The ``column_inside`` term of a row group's inside test in ``rtl/scan.sv``, stuck at 1. A row group visits only the columns ``x`` to ``x + w - 1`` of its block, and a legal block lies inside the tile, so the term is always 1.
+- A carry of the group-weight adder in ``rtl/stack.sv``, stuck at 0 in LAST2's stack, in the sum of the group headed by slot 2. That sum has at most two slot weights, and every slot weight is a power of two (4, 8, 16 or 32), so the two are either equal, when the carry-save stage already forms the sum, or share no bit. Its final adder never carries. Only the sum headed by slot 0 carries, in the four kinds of group that D7 sends.
 
 Open points
 -----------

@@ -1008,6 +1008,127 @@ def review():
 
     tile.run(dispatch({(0, 0): left_of_d1, (0, 8): d1, (0, 16): above_d3, (0, 24): fill,
                        (8, 0): left_of_d2, (8, 8): d2, (8, 16): d3, (8, 24): d4}))
+
+    # HELD TEMPORAL WEIGHT AND GROUP CARRIES
+    config = random_config(rng, tile_cols=24, tile_col_start=0, frame_cols=64, frame_rows=16, rate=config.rate)
+    config = dataclasses.replace(config, distance=(2,) + config.distance[1:])
+    load_config(case, config)
+    tile = Tile(case, rng, config, distinct=True, intra_share=0.0)
+    field = {}
+    tile.field_entry = lambda superblock_row, row, column: field.get((superblock_row, row, column),
+                                                                     model.INVALID_ENTRY)
+
+    # An offset of 1 at LAST's distance of 2 projects a field MV to exactly twice its value.
+    def doubled(mv):
+        return (2 * mv[0], 2 * mv[1])
+
+    # At column 2 of a superblock, read 6 of a 16x32 block holds only its samples (4, 4) and (3, 4).
+    once, twice, late = tile.fresh_mv(), tile.fresh_mv(), tile.fresh_mv()
+    for row, column in ((0, 2), (4, 4), (3, 4)):
+        field[(1, row, column)] = Entry(once, 1)
+    for row, column in ((0, 10), (0, 11), (4, 12), (3, 12)):
+        field[(1, row, column)] = Entry(twice, 1)
+    field[(1, 1, 10)] = Entry(late, 1)
+    rival = tile.fresh_mv()
+    pairs = [(LAST, BWDREF), (LAST2, ALTREF2), (LAST3, ALTREF), (GOLDEN, BWDREF)]
+
+    def above_held(t, y, x):
+        t.write(y, x, intra(8, 8))
+        t.write(y + 7, x + 1, single(LAST, doubled(once if x == 0 else twice)))
+        t.write(y + 6, x + 2, single(LAST, rival if x == 0 else doubled(late), width=2))
+
+    def held_once(t, y, x):
+        case.label("D6 16x32, both samples of read 6 meet an entry of weight 2 and are added with the top-left cell")
+        t.write(y, x, intra(8, 8))
+        t.describe(y, x + 2, 2, 4)
+
+    def held_twice(t, y, x):
+        case.label("D6 16x32, both samples of read 6 meet an entry of weight 4 and are added with the top-left cell")
+        t.write(y, x, intra(8, 8))
+
+        # column -1 of the 64x32 blocks in D7
+        for row, (first, second) in enumerate(pairs):
+            t.write(y + 4 + row, x + 7, pair(first, second, t.fresh_mv(), t.fresh_mv()))
+        t.describe(y, x + 2, 2, 4)
+
+    def carries(t, y, x):
+        case.label("D7 groups of three and four slots with one MV, whose weight sums carry")
+        for first, second in pairs:
+            for shape in ("row", "row split", "column", "column split", "wide", "wide split", "outer"):
+                for row in range(y + 1, y + 4):
+                    t.write(row, x, intra(4, 1))
+                    t.write(row, x + 4, intra(4, 1))
+                for column in range(x + 1, x + 4):
+                    t.write(y + 4, column, intra(1, 4))
+                mv0, mv1 = t.fresh_mv(), t.fresh_mv()
+                rival0, rival1 = t.fresh_mv(), t.fresh_mv()
+                if shape == "row":
+                    for column in range(x + 4, x + 8):
+                        t.write(y + 3, column, pair(first, second, mv0, mv1))
+                elif shape == "row split":
+                    t.write(y + 3, x + 4, pair(first, second, mv0, mv1, width=2))
+                    t.write(y + 3, x + 6, pair(first, second, mv0, mv1))
+                    t.write(y + 3, x + 7, pair(first, second, mv0, mv1))
+                elif shape == "column":
+                    for row in range(y + 4, y + 8):
+                        t.write(row, x + 3, pair(first, second, mv0, mv1))
+                elif shape == "column split":
+                    t.write(y + 4, x + 3, pair(first, second, mv0, mv1, height=2))
+                    t.write(y + 6, x + 3, pair(first, second, mv0, mv1))
+                    t.write(y + 7, x + 3, pair(first, second, mv0, mv1))
+                elif shape == "wide":
+                    for column in range(x, x + 8, 2):
+                        t.write(y + 3, column, pair(first, second, mv0, mv1, width=2))
+                elif shape == "wide split":
+                    t.write(y + 3, x, pair(first, second, mv0, mv1, width=4))
+                    t.write(y + 3, x + 4, pair(first, second, mv0, mv1, width=2))
+                    t.write(y + 3, x + 6, pair(first, second, mv0, mv1, width=2))
+                else:
+                    for column in range(x + 4, x + 8):
+                        t.write(y + 2, column, pair(first, second, mv0, mv1))
+
+                # A rival of weight 4 in the same section must pass the group's entry if its sum loses the carry.
+                if shape.startswith("wide"):
+                    t.describe(y + 4, x, 8, 4)
+                    continue
+                if shape.startswith("column"):
+                    t.write(y + 3, x + 4, pair(first, second, rival0, rival1))
+                elif shape == "outer":
+                    t.write(y + 4, x + 2, pair(first, second, rival0, rival1))
+                else:
+                    t.write(y + 4, x + 3, pair(first, second, rival0, rival1))
+                t.describe(y + 4, x + 4, 4, 4)
+        t.complete(y, x)
+
+    tile.run(dispatch({(0, 0): above_held, (0, 8): above_held, (0, 16): lambda t, y, x: t.complete(y, x),
+                       (8, 0): held_once, (8, 8): held_twice, (8, 16): carries}))
+
+    # FRAME TOP AND TILE LEFT EDGE
+    # In the first superblock row the above window still holds the last tile's records, and at column 0
+    # the left window holds the previous superblock's right columns. Neither may be read.
+    tile = Tile(case, rng, config, distinct=True, intra_share=0.0, compound_share=0.4)
+
+    def frame_top(t, y, x):
+        t.complete(y, x)
+        t.flush()
+        if x == 0:
+            case.label("D8 blocks whose rows -1, -3 or -5 lie above the frame")
+            blocks = [(y + 2, x, 8, 2), (y + 1, x + 3, 1, 1), (y + 2, x + 4, 2, 2), (y + 1, x + 4, 4, 1),
+                      (y, x + 4, 4, 2), (y + 2, x + 1, 1, 1)]
+        else:
+            blocks = [(y + 2, x + 1, 1, 2), (y + 1, x + 2, 2, 1), (y + 2, x + 4, 4, 1)]
+        for block in blocks:
+            t.describe(*block)
+
+    def left_edge(t, y, x):
+        case.label("D8 blocks whose columns -1, -3 or -5 lie left of the tile")
+        t.complete(y, x)
+        t.flush()
+        for block in [(y, x, 1, 1), (y + 1, x + 1, 1, 1), (y + 2, x + 1, 1, 2), (y + 4, x + 2, 2, 4),
+                      (y, x + 2, 2, 8), (y + 6, x, 2, 2), (y + 4, x, 4, 4)]:
+            t.describe(*block)
+
+    tile.run(dispatch({(0, 0): frame_top, (0, 8): frame_top, (0, 16): frame_top, (8, 0): left_edge}), count=4)
     return case
 
 
