@@ -108,11 +108,11 @@ Descriptors enter at the north edge and lists leave at the south. The units foll
    * - ``stack`` x7
      - merge of up to four candidates a cycle, weights, found flags, ``numNearest``, ``numNew``
    * - ``sort``
-     - sorted buffer of two banks, ranks, extra search, mode and DRL contexts, clamps, range checks, MV difference classes and mode rates, one reference at a time
+     - sorted buffer of two banks, ranks, extra search, mode and DRL contexts, clamps, mode and NEWMV rates, one reference at a time
    * - ``cost_lane`` x4
-     - seed rates, the least rate, lambda scaling, one entry a cycle each
+     - range checks, MV difference classes and seed rates, the least rate, its product with lambda in carry-save form, one entry a cycle each
    * - ``link_out``
-     - list assembly and output register with ``out_valid``
+     - rounding and saturation of the costs, list assembly and output register with ``out_valid``
    * - ``apb_regs``
      - APB slave, held registers, commit handshake, reset-state crossing
    * - wrappers
@@ -141,13 +141,15 @@ Cycle 0 ends with a descriptor's handshake, and cycle k is the k-th cycle after 
    * - 12 to 16
      - stacks merge top-left, row -3, column -3, row -5, column -5 (one group each)
    * - 17
-     - stacks copied into a bank of the sorted buffer; LAST's ranks, extra search, clamps and contexts from the stack outputs
+     - stacks copied into a bank of the sorted buffer; LAST's ranks, extra search, clamps, contexts, mode and NEWMV rates from the stack outputs
    * - 18
-     - LAST's mode and NEWMV rates
-   * - 19, 20
-     - lanes: LAST entries 0 to 3, then 4 to 7 (two pipeline stages)
+     - lanes, first stage: seed rates of LAST's entries 0 to 3
+   * - 19
+     - lanes: first stage of entries 4 to 7, second stage (least rate times lambda) of entries 0 to 3
+   * - 20
+     - lanes: second stage of entries 4 to 7; ``link_out`` rounds the costs of entries 0 to 3 and holds them
    * - 21
-     - lanes: entries 4 to 7, second stage; LAST's list written to the output register
+     - ``link_out`` rounds the costs of entries 4 to 7; LAST's list written to the output register
    * - 22
      - ``out_valid`` high with LAST's list, taken at the end of the cycle
    * - 24 to 34

@@ -1,44 +1,139 @@
-// Costing lane: seed and mode rates of one list entry a cycle, scaled by lambda.
+// Costing lane: seed rates and the least rate of one list entry a cycle, multiplied by lambda.
 module cost_lane
   import mvref_pkg::*;
 (
-  input  logic             clk,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic             rst_n,            // the lane holds data only, its validity is tracked by sort
-  input  config_t          cfg,              // lambda and the MVD rates
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic             test_enable,
+  input  logic                  clk,
+  input  logic                  test_enable,
+  input  logic [15:0]           lambda,
 
-  input  logic             entry_load,
-  input  mv_t              entry_mv,
-  input  logic             entry_force,
-  input  logic [2:0][3:0]  row_class,
-  input  logic [2:0][3:0]  col_class,
-  input  logic             mode_valid,
-  input  logic [14:0]      mode_rate,
-  input  logic [2:0][14:0] newmv_rate,
-  input  logic [2:0]       predictor_valid,
+  input  logic                  candidate_load,
+  input  logic                  product_load,
+  input  mv_t                   entry_mv,
+  input  logic                  entry_in_list,
+  input  logic [2:0][3:0]       row_class,        // MV difference classes to entries 0 to 2
+  input  logic [2:0][3:0]       col_class,
+  input  logic [2:0][14:0]      newmv_rate,
+  input  logic [2:0]            predictor_valid,
+  input  logic [15:0][11:0]     mvd_rate,
+  input  logic                  mode_valid,
+  input  logic [1:0][11:0]      mode_common,      // terms of every mode rate
+  input  logic [2:0][11:0]      mode_term,        // terms of this lane's entry, zero where unused
 
-  output logic [47:0]      result
+  output logic [2:0][30:0]      product_rows,    // lambda times the least rate, plus 2048, in carry-save form
+  output logic                  product_force,
+  output mv_t                   product_mv
 );
 
-  // STAGE 1: SEED RATES AND THE LEAST RATE
+  localparam int PRODUCT_BITS = 31;
+  localparam int DIGITS = 9;
 
-  // Unused candidates take the largest rate, which no real rate reaches.
-  logic [3:0][14:0] candidate;
-  logic [3:0]       wins;
-  logic [14:0]      least;
+  typedef logic [PRODUCT_BITS-1:0] product_t;
 
-  always_comb begin
-    for (int base = 0; base < 3; base++) begin
-      candidate[base] = newmv_rate[base]
-                        + 15'(cfg.rate[RATE_MVD + int'(row_class[base])])
-                        + 15'(cfg.rate[RATE_MVD + int'(col_class[base])]);
-      if (!predictor_valid[base]) begin
-        candidate[base] = 15'h7FFF;
+  // STAGE 1: SEED AND MODE RATES
+
+  function automatic logic [11:0] class_rate(input logic [3:0] class_index, input logic [15:0][11:0] rates);
+    logic [11:0] result;
+    result = '0;
+    for (int index = 0; index < 16; index++) begin
+      if (class_index == 4'(index)) begin
+        result = result | rates[index];
       end
     end
-    candidate[3] = mode_valid ? mode_rate : 15'h7FFF;
+    return result;
+  endfunction
+
+  // Rates are compressed in carry-save form before one carry-propagate add.
+  function automatic logic [29:0] compress(input logic [14:0] first, input logic [14:0] second,
+                                           input logic [14:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
+  function automatic logic [14:0] add_rates(input logic [14:0] first, input logic [14:0] second,
+                                            input logic [14:0] third);
+    logic [29:0] pair;
+    pair = compress(first, second, third);
+    return pair[29:15] + pair[14:0];
+  endfunction
+
+  // Candidates the entry cannot use take the largest rate, which no real rate reaches.
+  logic [3:0][14:0] seed;
+  logic             seed_force;
+
+  for (genvar base = 0; base < 3; base++) begin : g_seed
+    logic [14:0] row_rate;
+    logic [14:0] col_rate;
+
+    assign row_rate = 15'(class_rate(row_class[base], mvd_rate));
+    assign col_rate = 15'(class_rate(col_class[base], mvd_rate));
+    assign seed[base] = predictor_valid[base] ? add_rates(newmv_rate[base], row_rate, col_rate) : 15'h7FFF;
+  end
+
+  logic [29:0] mode_first;
+  logic [29:0] mode_second;
+
+  assign mode_first = compress(15'(mode_common[0]), 15'(mode_common[1]), 15'(mode_term[0]));
+  assign mode_second = compress(mode_first[29:15], mode_first[14:0], 15'(mode_term[1]));
+  assign seed[3] = mode_valid ? add_rates(mode_second[29:15], mode_second[14:0], 15'(mode_term[2])) : 15'h7FFF;
+  assign seed_force = !entry_in_list
+                      || entry_mv.row > 4095 || entry_mv.row < -4095
+                      || entry_mv.col > 4095 || entry_mv.col < -4095;
+
+  logic [3:0][14:0] candidate;
+  logic             candidate_force;
+  mv_t              candidate_mv;
+  logic             candidate_clk;
+
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_load),
+    .test_enable (test_enable),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate <= seed;
+    candidate_force <= seed_force;
+    candidate_mv <= entry_mv;
+  end
+
+  // LAMBDA DIGITS
+
+  // Lambda is recoded into radix-4 digits of -2..2 in a register of the lane's own, so the rate
+  // alone arrives late and the long wire from the configuration ends here. The configuration
+  // changes only while no list is in flight, and the next list reaches the lanes many cycles
+  // after that, so the register is never stale when read.
+  typedef struct packed {
+    logic [DIGITS-1:0] one;
+    logic [DIGITS-1:0] two;
+    logic [DIGITS-1:0] negative;
+  } digits_t;
+
+  function automatic digits_t recode(input logic [15:0] value);
+    logic [DIGITS-1:0] one;
+    logic [DIGITS-1:0] two;
+    logic [DIGITS-1:0] negative;
+    logic [2:0]        window;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      window = 3'({2'b00, value, 1'b0} >> (2 * digit));
+      one[digit] = window[1] ^ window[0];
+      two[digit] = window == 3'b011 || window == 3'b100;
+      negative[digit] = window[2] && window[1:0] != 2'b11;
+    end
+    return {one, two, negative};
+  endfunction
+
+  digits_t lambda_digits;
+
+  always_ff @(posedge clk) begin
+    lambda_digits <= recode(lambda);
+  end
+
+  // STAGE 2: LEAST RATE AND PRODUCT IN CARRY-SAVE FORM
+
+  logic [3:0]  wins;
+  logic [14:0] least;
+
+  always_comb begin
     for (int index = 0; index < 4; index++) begin
       wins[index] = 1'b1;
       for (int other = 0; other < 4; other++) begin
@@ -51,45 +146,78 @@ module cost_lane
     end
     least = '0;
     for (int index = 0; index < 4; index++) begin
-      if (wins[index]) begin
-        least = candidate[index];
+      least = least | ({15{wins[index]}} & candidate[index]);
+    end
+  end
+
+  // A negative digit adds the inverted row and a one at the row's lowest bit. That one goes into
+  // the free low bits of the next row, and the rounding constant 2048 into those of row 6. The
+  // product plus 2048 is below 2^31, so the rows add up exactly modulo 2^31.
+  product_t [DIGITS-1:0] row;
+  product_t [2:0]        compressed;
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
+    logic [15:0] multiple;
+    product_t    shifted;
+
+    always_comb begin
+      multiple = '0;
+      if (lambda_digits.one[digit]) begin
+        multiple = 16'(least);
+      end else if (lambda_digits.two[digit]) begin
+        multiple = {least, 1'b0};
       end
     end
+
+    assign shifted = lambda_digits.negative[digit] ? ~(product_t'(multiple)) << (2 * digit)
+                                                   : product_t'(multiple) << (2 * digit);
+
+    if (digit == 0) begin : g_first
+      assign row[digit] = shifted;
+    end else if (digit == 6) begin : g_rounding
+      assign row[digit] = shifted | product_t'(2048) | (product_t'(lambda_digits.negative[digit - 1]) << (2 * digit - 2));
+    end else begin : g_other
+      assign row[digit] = shifted | (product_t'(lambda_digits.negative[digit - 1]) << (2 * digit - 2));
+    end
   end
 
-  logic [14:0] rate;
-  logic        force_none;
-  mv_t         mv;
-  logic        gated_clk;
+  function automatic logic [2 * PRODUCT_BITS - 1:0] add_three(input product_t first, input product_t second,
+                                                             input product_t third);
+    product_t total;
+    product_t carries;
+    total = first ^ second ^ third;
+    carries = ((first & second) | (first & third) | (second & third)) << 1;
+    return {total, carries};
+  endfunction
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (entry_load),
-    .test_enable (test_enable),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    rate <= least;
-    force_none <= entry_force;
-    mv <= entry_mv;
-  end
-
-  // STAGE 2: LAMBDA SCALING
-
-  logic [31:0] scaled;
-  logic [15:0] cost;
+  // Nine rows to three: the last step to two rows and the carry-propagate add are done in the
+  // output link.
+  product_t [5:0] level_one;
+  product_t [3:0] level_two;
 
   always_comb begin
-    scaled = (32'(cfg.lambda) * 32'(rate) + 32'd2048) >> 12;
-    if (force_none) begin
-      cost = 16'hFFFF;
-    end else if (scaled > 32'h0000FFFE) begin
-      cost = 16'hFFFE;
-    end else begin
-      cost = scaled[15:0];
-    end
-    result = {cost, 16'(mv.col), 16'(mv.row)};
+    {level_one[0], level_one[1]} = add_three(row[0], row[1], row[2]);
+    {level_one[2], level_one[3]} = add_three(row[3], row[4], row[5]);
+    {level_one[4], level_one[5]} = add_three(row[6], row[7], row[8]);
+    {level_two[0], level_two[1]} = add_three(level_one[0], level_one[1], level_one[2]);
+    {level_two[2], level_two[3]} = add_three(level_one[3], level_one[4], level_one[5]);
+    {compressed[0], compressed[1]} = add_three(level_two[0], level_two[1], level_two[2]);
+    compressed[2] = level_two[3];
+  end
+
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_rows <= compressed;
+    product_force <= candidate_force;
+    product_mv <= candidate_mv;
   end
 
 endmodule

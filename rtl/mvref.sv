@@ -363,15 +363,18 @@ module mvref
   end
 
   // SORT
-  logic                  lane_load;
+  logic                  lane_candidate_load;
+  logic                  lane_product_load;
   mv_t [3:0]             lane_mv;
-  logic [3:0]            lane_force;
+  logic [3:0]            lane_in_list;
   logic [3:0][2:0][3:0]  lane_row_class;
   logic [3:0][2:0][3:0]  lane_col_class;
-  logic                  lane_mode_valid;
-  logic [3:0][14:0]      lane_mode_rate;
   logic [2:0][14:0]      lane_newmv_rate;
   logic [2:0]            lane_predictor_valid;
+  logic [15:0][11:0]     lane_mvd_rate;
+  logic                  lane_mode_valid;
+  logic [1:0][11:0]      lane_mode_common;
+  logic [3:0][2:0][11:0] lane_mode_term;
   logic                  hold_load;
   logic                  list_load;
   logic                  output_busy;
@@ -400,15 +403,18 @@ module mvref
     .info_left            (info_left),
     .bank_free            (bank_free),
     .back_busy            (back_busy),
-    .lane_load            (lane_load),
+    .lane_candidate_load  (lane_candidate_load),
+    .lane_product_load    (lane_product_load),
     .lane_mv              (lane_mv),
-    .lane_force           (lane_force),
+    .lane_in_list         (lane_in_list),
     .lane_row_class       (lane_row_class),
     .lane_col_class       (lane_col_class),
-    .lane_mode_valid      (lane_mode_valid),
-    .lane_mode_rate       (lane_mode_rate),
     .lane_newmv_rate      (lane_newmv_rate),
     .lane_predictor_valid (lane_predictor_valid),
+    .lane_mvd_rate        (lane_mvd_rate),
+    .lane_mode_valid      (lane_mode_valid),
+    .lane_mode_common     (lane_mode_common),
+    .lane_mode_term       (lane_mode_term),
     .hold_load            (hold_load),
     .list_load            (list_load),
     .output_busy          (output_busy),
@@ -416,24 +422,30 @@ module mvref
   );
 
   // COSTING LANES
-  logic [LANES-1:0][47:0] lane_result;
+  logic [LANES-1:0][2:0][30:0] lane_rows;
+  logic [LANES-1:0]            lane_product_force;
+  mv_t [LANES-1:0]             lane_product_mv;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     cost_lane u_cost_lane (
       .clk             (clk),
-      .rst_n           (core_rst_n),
-      .cfg             (core_config),
       .test_enable     (scan_en),
-      .entry_load      (lane_load),
+      .lambda          (core_config.lambda),
+      .candidate_load  (lane_candidate_load),
+      .product_load    (lane_product_load),
       .entry_mv        (lane_mv[lane]),
-      .entry_force     (lane_force[lane]),
+      .entry_in_list   (lane_in_list[lane]),
       .row_class       (lane_row_class[lane]),
       .col_class       (lane_col_class[lane]),
-      .mode_valid      (lane_mode_valid),
-      .mode_rate       (lane_mode_rate[lane]),
       .newmv_rate      (lane_newmv_rate),
       .predictor_valid (lane_predictor_valid),
-      .result          (lane_result[lane])
+      .mvd_rate        (lane_mvd_rate),
+      .mode_valid      (lane_mode_valid),
+      .mode_common     (lane_mode_common),
+      .mode_term       (lane_mode_term[lane]),
+      .product_rows    (lane_rows[lane]),
+      .product_force   (lane_product_force[lane]),
+      .product_mv      (lane_product_mv[lane])
     );
   end
 
@@ -444,7 +456,9 @@ module mvref
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),
-    .lane_result (lane_result),
+    .lane_rows   (lane_rows),
+    .lane_force  (lane_product_force),
+    .lane_mv     (lane_product_mv),
     .hold_load   (hold_load),
     .list_load   (list_load),
     .output_busy (output_busy),

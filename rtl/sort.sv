@@ -30,15 +30,18 @@ module sort
   output logic                       bank_free,
   output logic                       back_busy,
 
-  output logic                       lane_load,
+  output logic                       lane_candidate_load,
+  output logic                       lane_product_load,
   output mv_t [3:0]                  lane_mv,
-  output logic [3:0]                 lane_force,
-  output logic [3:0][2:0][3:0]       lane_row_class,
+  output logic [3:0]                 lane_in_list,
+  output logic [3:0][2:0][3:0]       lane_row_class,  // MV difference classes to entries 0 to 2
   output logic [3:0][2:0][3:0]       lane_col_class,
-  output logic                       lane_mode_valid,
-  output logic [3:0][14:0]           lane_mode_rate,
   output logic [2:0][14:0]           lane_newmv_rate,
   output logic [2:0]                 lane_predictor_valid,
+  output logic [15:0][11:0]          lane_mvd_rate,
+  output logic                       lane_mode_valid,
+  output logic [1:0][11:0]           lane_mode_common,
+  output logic [3:0][2:0][11:0]      lane_mode_term,
 
   output logic                       hold_load,
   output logic                       list_load,
@@ -73,29 +76,53 @@ module sort
     logic               extra_pair_12;
   } block_state_t;
 
-  typedef struct packed {
-    stack_state_t [REFS-1:0] stacks;
-    block_state_t            block;
-  } bank_t;
+  localparam int STATE_BITS = $bits(stack_state_t);
+  localparam int BLOCK_BITS = $bits(block_state_t);
+  localparam int BANK_BITS = REFS * STATE_BITS + BLOCK_BITS;
+
+  // LOCAL CONFIGURATION
+
+  // The rates, sign biases and frame geometry are copied next to their loads. The configuration
+  // changes only while no descriptor is in flight, and the first read of a copy comes in the
+  // descriptor's cycle 4, so a copy one cycle behind is never stale when read.
+  logic [RATES-1:0][11:0] rate_table;
+  logic [REFS-1:0]        sign_bias;
+  logic [8:0]             tile_col_start;
+  logic [8:0]             frame_cols;
+  logic [11:0]            frame_rows;
+
+  always_ff @(posedge clk) begin
+    rate_table <= cfg.rate;
+    sign_bias <= cfg.sign_bias;
+    tile_col_start <= cfg.tile_col_start;
+    frame_cols <= cfg.frame_cols;
+    frame_rows <= cfg.frame_rows;
+  end
 
   // CLAMP BOUNDS OF THE NEXT BLOCK
 
-  // Bounds are saturated to the width of an MV component, because a bound beyond that range
-  // clamps nothing.
-  function automatic component_t saturate(input logic signed [19:0] value);
-    if (int'(value) > COMPONENT_MAX) begin
+  // Every bound is 64 times a signed count of 8x8 cells. A count beyond -512..511 saturates to the
+  // range of an MV component, because such a bound clamps nothing.
+  function automatic component_t cell_bound(input logic signed [13:0] cells);
+    if (cells > 14'sd511) begin
       return component_t'(COMPONENT_MAX);
     end
-    if (int'(value) < -COMPONENT_MAX - 1) begin
+    if (cells < -14'sd512) begin
       return component_t'(-COMPONENT_MAX - 1);
     end
-    return component_t'(value);
+    return component_t'(cells) <<< 6;
   endfunction
 
-  logic signed [19:0] block_row;
-  logic signed [19:0] block_col;
-  logic signed [19:0] block_width;
-  logic signed [19:0] block_height;
+  // The block is captured at desc_start and its bounds follow a cycle later.
+  logic [5:0]         block_x8;
+  logic [11:0]        block_y8;
+  logic [1:0]         block_width_code;
+  logic [1:0]         block_height_code;
+  logic               bounds_load;
+  logic signed [13:0] block_row;
+  logic signed [13:0] block_col;
+  logic signed [13:0] block_width;
+  logic signed [13:0] block_height;
   component_t         row_low;
   component_t         row_high;
   component_t         col_low;
@@ -106,19 +133,36 @@ module sort
   logic               extra_pair_12;
   block_state_t       pending;
 
-  always_comb begin
-    block_row = 20'(info_y8);
-    block_col = 20'(cfg.tile_col_start) + 20'(info_x8);
-    block_width = 20'sd1 <<< info_width;
-    block_height = 20'sd1 <<< info_height;
+  always_ff @(posedge clk) begin
+    if (desc_start) begin
+      block_x8 <= info_x8;
+      block_y8 <= info_y8;
+      block_width_code <= info_width;
+      block_height_code <= info_height;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (desc_start) begin
-      row_low <= saturate(-64 * (block_row + block_height) - 128);
-      row_high <= saturate(64 * (20'(cfg.frame_rows) - block_row) + 128);
-      col_low <= saturate(-64 * (block_col + block_width) - 128);
-      col_high <= saturate(64 * (20'(cfg.frame_cols) - block_col) + 128);
+    if (!rst_n) begin
+      bounds_load <= 1'b0;
+    end else begin
+      bounds_load <= desc_start;
+    end
+  end
+
+  always_comb begin
+    block_row = 14'(block_y8);
+    block_col = 14'(tile_col_start) + 14'(block_x8);
+    block_width = 14'sd1 <<< block_width_code;
+    block_height = 14'sd1 <<< block_height_code;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bounds_load) begin
+      row_low <= cell_bound(-block_row - block_height - 14'sd2);
+      row_high <= cell_bound(14'(frame_rows) - block_row + 14'sd2);
+      col_low <= cell_bound(-block_col - block_width - 14'sd2);
+      col_high <= cell_bound(14'(frame_cols) - block_col + 14'sd2);
     end
   end
 
@@ -144,33 +188,27 @@ module sort
 
   // The stacks keep a finished descriptor until a bank is free, and bank_free holds back the
   // next descriptor until then, so a late copy loses nothing.
-  stack_state_t [REFS-1:0] incoming;
-  logic                    uncopied;          // the stacks hold a descriptor not yet copied
-  logic                    copy_wait;         // and it has finished
-  logic [1:0]              bank_valid;        // the bank holds lists not yet in the output register
-  logic                    copy_bank;
-  logic                    copy;
+  logic [REFS-1:0][STATE_BITS-1:0] incoming;
+  logic                            uncopied;          // the stacks hold a descriptor not yet copied
+  logic                            copy_wait;         // and it has finished
+  logic [1:0]                      bank_valid;        // the bank holds lists not yet in the output register
+  logic                            copy_bank;
+  logic                            copy;
 
-  always_comb begin
-    for (int reference = 0; reference < REFS; reference++) begin
-      incoming[reference].mv = stack_entry_mv[reference];
-      incoming[reference].weight = stack_entry_weight[reference];
-      incoming[reference].count = stack_entry_count[reference];
-      incoming[reference].nearest = stack_nearest_count[reference];
-      incoming[reference].numnew = stack_numnew_nonzero[reference];
-      incoming[reference].close = stack_close_matches[reference];
-      incoming[reference].total = stack_total_matches[reference];
-      incoming[reference].zero = stack_zero_ctx[reference];
-    end
+  for (genvar reference = 0; reference < REFS; reference++) begin : g_incoming
+    assign incoming[reference] = {stack_entry_mv[reference], stack_entry_weight[reference],
+                                  stack_entry_count[reference], stack_nearest_count[reference],
+                                  stack_numnew_nonzero[reference], stack_close_matches[reference],
+                                  stack_total_matches[reference], stack_zero_ctx[reference]};
   end
 
   assign copy = (stack_done || copy_wait) && !bank_valid[copy_bank];
 
-  bank_t [1:0] bank;
+  logic [1:0][BANK_BITS-1:0] bank;
 
   for (genvar index = 0; index < 2; index++) begin : g_bank
     sort_bank #(
-      .WIDTH ($bits(bank_t))
+      .WIDTH (BANK_BITS)
     ) u_bank (
       .clk         (clk),
       .test_enable (test_enable),
@@ -301,20 +339,98 @@ module sort
 
   // STAGE 1: RANKS, EXTRA SEARCH, CLAMPING AND CONTEXTS
 
-  stack_state_t source;
-  block_state_t block;
-  logic         bias;
+  // Only LAST's list at the copy is read from the stacks. Whenever the issue points at a bank
+  // that is not loaded yet, an issue can only happen through the bypass, so the source is picked
+  // by registers and stack_done stays off the wide multiplexer. The one-hot select is registered
+  // from the next pointers and copied per slice, so no copy drives more than about 40 bits.
+  localparam int LINES = 2 * REFS + 1;       // bank 0 LAST..ALTREF, bank 1 LAST..ALTREF, the stacks
+  localparam int STATE_SLICES = 8;
+  localparam int BLOCK_SLICES = 4;
+
+  logic [LINES-1:0]                 next_select;
+  logic [LINES-1:0][STATE_BITS-1:0] line_state;
+  logic [2:0][BLOCK_BITS-1:0]       line_block;
+  logic [STATE_BITS-1:0]            source_word;
+  logic [BLOCK_BITS-1:0]            block_word;
+  stack_state_t                     source;
+  block_state_t                     block;
+  logic                             bias;
 
   always_comb begin
-    if (bypass) begin
-      source = incoming[0];
-      block = pending;
+    next_select = '0;
+    if (next_issue_bank == next_copy_bank && next_issue_ref == 3'd0 && !next_bank_valid[next_issue_bank]) begin
+      next_select[LINES - 1] = 1'b1;
     end else begin
-      source = bank[issue_bank].stacks[issue_ref];
-      block = bank[issue_bank].block;
+      next_select[REFS * int'(next_issue_bank) + int'(next_issue_ref)] = 1'b1;
     end
-    bias = cfg.sign_bias[issue_ref];
   end
+
+  for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_line
+    for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
+      assign line_state[REFS * bank_index + reference] = bank[bank_index][BLOCK_BITS + STATE_BITS * reference +: STATE_BITS];
+    end
+    assign line_block[bank_index] = bank[bank_index][BLOCK_BITS-1:0];
+  end
+
+  assign line_state[LINES - 1] = incoming[0];
+  assign line_block[2] = pending;
+
+  for (genvar slice = 0; slice < STATE_SLICES; slice++) begin : g_state_slice
+    localparam int LOW = slice * STATE_BITS / STATE_SLICES;
+    localparam int HIGH = (slice + 1) * STATE_BITS / STATE_SLICES;
+
+    logic [LINES-1:0]                 select;
+    logic [LINES-1:0][HIGH-LOW-1:0]   masked;
+    logic [HIGH-LOW-1:0]              merged;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select <= LINES'(1) << (LINES - 1);
+      end else begin
+        select <= next_select;
+      end
+    end
+
+    for (genvar line = 0; line < LINES; line++) begin : g_mask
+      assign masked[line] = select[line] ? line_state[line][HIGH-1:LOW] : '0;
+    end
+
+    // The stacks come last, so the late stack outputs pass one gate of the multiplexer.
+    always_comb begin
+      merged = '0;
+      for (int line = 0; line < LINES - 1; line++) begin
+        merged = merged | masked[line];
+      end
+    end
+
+    assign source_word[HIGH-1:LOW] = merged | masked[LINES - 1];
+  end
+
+  for (genvar slice = 0; slice < BLOCK_SLICES; slice++) begin : g_block_slice
+    localparam int LOW = slice * BLOCK_BITS / BLOCK_SLICES;
+    localparam int HIGH = (slice + 1) * BLOCK_BITS / BLOCK_SLICES;
+
+    logic [2:0]              select;
+    logic [2:0][HIGH-LOW-1:0] masked;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select <= 3'b100;
+      end else begin
+        select <= {next_select[LINES - 1], |next_select[2 * REFS - 1:REFS], |next_select[REFS-1:0]};
+      end
+    end
+
+    for (genvar line = 0; line < 3; line++) begin : g_mask
+      assign masked[line] = select[line] ? line_block[line][HIGH-1:LOW] : '0;
+    end
+
+    assign block_word[HIGH-1:LOW] = masked[0] | masked[1] | masked[2];
+  end
+
+  assign source = source_word;
+  assign block = block_word;
+  assign bias = sign_bias[issue_ref];
 
   function automatic component_t clamp(input component_t value, input component_t low, input component_t high);
     if (value < low) begin
@@ -326,109 +442,118 @@ module sort
     return value;
   endfunction
 
-  function automatic mv_t clamp_mv(input mv_t value, input component_t [3:0] bounds);
+  function automatic mv_t clamp_mv(input mv_t value, input block_state_t bounds);
     mv_t result;
-    result.row = clamp(value.row, bounds[3], bounds[2]);
-    result.col = clamp(value.col, bounds[1], bounds[0]);
+    result.row = clamp(value.row, bounds.row_low, bounds.row_high);
+    result.col = clamp(value.col, bounds.col_low, bounds.col_high);
     return result;
   endfunction
 
-  // Stable descending ranks within the nearest and the outer section.
+  function automatic logic [2:0] count_ones(input logic [6:0] bits);
+    logic [1:0] first;
+    logic [1:0] second;
+    logic [1:0] third;
+    first = 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
+    second = 2'(bits[3]) + 2'(bits[4]) + 2'(bits[5]);
+    third = 2'(first[0]) + 2'(second[0]) + 2'(bits[6]);
+    return {2'(first[1]) + 2'(second[1]) + 2'(third[1]), third[0]};
+  endfunction
+
+  // Stable descending ranks. The nearest section comes first, so an earlier entry goes ahead on
+  // an equal weight or when only it is nearest, and a later one on a larger weight within its
+  // own section.
   logic [7:0]      in_stack;
   logic [7:0]      nearest;
-  logic [7:0][7:0] ahead;                    // ahead[i][j]: entry j sorts before entry i
+  logic [7:0][6:0] ahead;                    // entries that sort before entry i, i itself left out
   logic [7:0][2:0] rank;
   logic [7:0][7:0] position;                 // position[p][i]: entry i sorts to place p
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      in_stack[index] = 4'(index) < source.count;
-      nearest[index] = 4'(index) < source.nearest;
-    end
-    for (int index = 0; index < 8; index++) begin
-      for (int other = 0; other < 8; other++) begin
-        if (other < index) begin
-          ahead[index][other] = source.weight[other] >= source.weight[index];
-        end else begin
-          ahead[index][other] = source.weight[other] > source.weight[index];
-        end
-        ahead[index][other] = ahead[index][other] && other != index && in_stack[other]
-                              && nearest[other] == nearest[index];
-      end
-      rank[index] = nearest[index] ? 3'd0 : source.nearest[2:0];
-      for (int other = 0; other < 8; other++) begin
-        rank[index] = rank[index] + {2'b00, ahead[index][other]};
+  for (genvar index = 0; index < 8; index++) begin : g_rank
+    assign in_stack[index] = 4'(index) < source.count;
+    assign nearest[index] = 4'(index) < source.nearest;
+
+    for (genvar other = 0; other < 8; other++) begin : g_other
+      if (other < index) begin : g_earlier
+        assign ahead[index][other] = source.weight[other] >= source.weight[index]
+                                     || (nearest[other] && !nearest[index]);
+      end else if (other > index) begin : g_later
+        assign ahead[index][other - 1] = source.weight[other] > source.weight[index] && in_stack[other]
+                                         && (nearest[other] || !nearest[index]);
       end
     end
-    for (int place = 0; place < 8; place++) begin
-      for (int index = 0; index < 8; index++) begin
-        position[place][index] = in_stack[index] && rank[index] == 3'(place);
-      end
+
+    assign rank[index] = count_ones(ahead[index]);
+
+    for (genvar place = 0; place < 8; place++) begin : g_place
+      assign position[place][index] = in_stack[index] && rank[index] == 3'(place);
     end
   end
 
-  // Extra search: only a stack of zero or one entry takes extra MVs.
+  // Extra search: only a stack of zero or one entry takes extra MVs. The clamp is applied to
+  // every candidate before the selection, so it runs beside the compares.
+  mv_t [7:0]  clamped;
   mv_t [2:0]  extra;
+  mv_t [2:0]  extra_clamped;
   logic [2:0] extra_known;
+  logic       equal_first;
+  logic       equal_second;
+  logic       empty_stack;
   mv_t [2:0]  short_mv;
   logic [2:0] short_valid;
 
-  always_comb begin
-    for (int index = 0; index < 3; index++) begin
-      extra[index].row = bias ? -block.extra_mv[index].row : block.extra_mv[index].row;
-      extra[index].col = bias ? -block.extra_mv[index].col : block.extra_mv[index].col;
-      extra_known[index] = 2'(index) < block.extra_count;
-    end
-    if (source.count == 4'd0) begin
-      short_mv = extra;
-      short_valid = {extra_known[2] && block.extra_pair_12, extra_known[1:0]};
-    end else if (extra_known[0] && extra[0] == source.mv[0]) begin
-      short_mv = {extra[2], extra[1], source.mv[0]};
-      short_valid = {extra_known[2] && block.extra_pair_12, extra_known[1], 1'b1};
-    end else if (extra_known[1] && extra[1] == source.mv[0]) begin
-      short_mv = {extra[2], extra[0], source.mv[0]};
-      short_valid = 3'b011;
-    end else begin
-      short_mv = {extra[1], extra[0], source.mv[0]};
-      short_valid = {extra_known[1] && block.extra_pair_01, extra_known[0], 1'b1};
-    end
+  for (genvar index = 0; index < 3; index++) begin : g_extra
+    assign extra[index].row = bias ? -block.extra_mv[index].row : block.extra_mv[index].row;
+    assign extra[index].col = bias ? -block.extra_mv[index].col : block.extra_mv[index].col;
+    assign extra_clamped[index] = clamp_mv(extra[index], block);
+    assign extra_known[index] = 2'(index) < block.extra_count;
   end
 
-  // The clamp is applied before the entries are placed, off the rank path.
-  component_t [3:0] bounds;
-  mv_t [7:0]  clamped;
-  mv_t [2:0]  short_clamped;
+  always_comb begin
+    empty_stack = source.count == 4'd0;
+    equal_first = extra_known[0] && extra[0] == source.mv[0];
+    equal_second = extra_known[1] && extra[1] == source.mv[0];
+    if (empty_stack) begin
+      short_valid = {extra_known[2] && block.extra_pair_12, extra_known[1:0]};
+    end else if (equal_first) begin
+      short_valid = {extra_known[2] && block.extra_pair_12, extra_known[1], 1'b1};
+    end else if (equal_second) begin
+      short_valid = 3'b011;
+    end else begin
+      short_valid = {extra_known[1] && block.extra_pair_01, extra_known[0], 1'b1};
+    end
+    short_mv[0] = empty_stack ? extra_clamped[0] : clamped[0];
+    short_mv[1] = empty_stack || equal_first ? extra_clamped[1] : extra_clamped[0];
+    short_mv[2] = empty_stack || equal_first || equal_second ? extra_clamped[2] : extra_clamped[1];
+  end
+
+  mv_t [7:0]  placed;
   mv_t [7:0]  list_mv;
   logic [3:0] list_count;
   logic       short_stack;
 
-  assign bounds = {block.row_low, block.row_high, block.col_low, block.col_high};
+  for (genvar index = 0; index < 8; index++) begin : g_clamp
+    assign clamped[index] = clamp_mv(source.mv[index], block);
+  end
+
+  for (genvar place = 0; place < 8; place++) begin : g_placed
+    always_comb begin
+      placed[place] = '0;
+      for (int index = 0; index < 8; index++) begin
+        placed[place] = placed[place] | (position[place][index] ? clamped[index] : '0);
+      end
+    end
+  end
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      clamped[index] = clamp_mv(source.mv[index], bounds);
-    end
-    for (int index = 1; index < 3; index++) begin
-      short_clamped[index] = clamp_mv(short_mv[index], bounds);
-    end
-    short_clamped[0] = source.count == 4'd0 ? clamp_mv(short_mv[0], bounds) : clamped[0];
     short_stack = source.count < 4'd2;
     list_count = source.count;
     if (short_stack) begin
       list_count = {2'b00, short_valid[0]} + {2'b00, short_valid[1]} + {2'b00, short_valid[2]};
     end
     for (int place = 0; place < 8; place++) begin
-      list_mv[place] = '0;
+      list_mv[place] = placed[place];
       if (short_stack) begin
-        if (place < 3 && short_valid[place]) begin
-          list_mv[place] = short_clamped[place];
-        end
-      end else begin
-        for (int index = 0; index < 8; index++) begin
-          if (position[place][index]) begin
-            list_mv[place] = clamped[index];
-          end
-        end
+        list_mv[place] = place < 3 && short_valid[place] ? short_mv[place] : '0;
       end
     end
   end
@@ -465,10 +590,13 @@ module sort
 
   mv_t [7:0]       ranked_mv;
   logic [3:0]      ranked_count;
-  logic [2:0]      ranked_new_context;
-  logic [2:0]      ranked_ref_context;
-  logic            ranked_zero;
-  logic [2:0][1:0] ranked_drl;
+  logic [11:0]      ranked_newmv_flag;
+  logic [11:0]      ranked_other_flag;
+  logic [11:0]      ranked_global_flag;
+  logic [11:0]      ranked_nearest_flag;
+  logic [11:0]      ranked_near_flag;
+  logic [2:0][11:0] ranked_drl_stay;
+  logic [2:0][11:0] ranked_drl_move;
   logic            ranked_valid;
 
   logic            ranked_clk;
@@ -483,154 +611,100 @@ module sort
   always_ff @(posedge ranked_clk) begin
     ranked_mv <= list_mv;
     ranked_count <= list_count;
-    ranked_new_context <= new_context;
-    ranked_ref_context <= ref_context;
-    ranked_zero <= source.zero;
-    ranked_drl <= drl_context;
+    ranked_newmv_flag <= rate_table[RATE_NEWMV + 2 * int'(new_context)];
+    ranked_other_flag <= rate_table[RATE_NEWMV + 2 * int'(new_context) + 1];
+    ranked_global_flag <= rate_table[RATE_GLOBAL + 2 * int'(source.zero) + 1];
+    ranked_nearest_flag <= rate_table[RATE_REFMV + 2 * int'(ref_context)];
+    ranked_near_flag <= rate_table[RATE_REFMV + 2 * int'(ref_context) + 1];
+    for (int index = 0; index < 3; index++) begin
+      ranked_drl_stay[index] <= rate_table[RATE_DRL + 2 * int'(drl_context[index])];
+      ranked_drl_move[index] <= rate_table[RATE_DRL + 2 * int'(drl_context[index]) + 1];
+    end
   end
 
-  // STAGE 2: RATES OF THE LIST AND MV CLASSES OF EVERY ENTRY
+  // STAGE 2: CLASSES AND RATE TERMS, ONE HALF OF THE LIST A CYCLE
 
-  // Class 1 + floor(log2 |difference|), at most 15, and 0 for equal components.
+  // The ranked list stays in place for two cycles. The lanes take entries 0 to 3 in the first
+  // and entries 4 to 7 in the second. Their MV difference classes are formed here, and the lanes
+  // look up and add the rates.
+
+  // Class of one MV difference component: 0 for equal components, else 1 + floor(log2 |d|), at
+  // most 15. A negative d reaches class k when d <= -2^(k-1), that is when its bits from k-1 up
+  // are not all ones or the bits below k-1 are all zero, so d is never negated.
   function automatic logic [3:0] mv_class(input component_t value, input component_t base);
     logic signed [COMPONENT_BITS:0] difference;
-    logic [COMPONENT_BITS:0]        magnitude;
+    logic [COMPONENT_BITS-1:0]      bits;
+    logic [COMPONENT_BITS-1:0]      low_mask;
     logic [3:0]                     result;
     difference = (COMPONENT_BITS + 1)'(value) - (COMPONENT_BITS + 1)'(base);
-    magnitude = difference < 0 ? -difference : difference;
+    bits = difference[COMPONENT_BITS-1:0];
     result = 4'd0;
-    for (int bit_index = 0; bit_index <= COMPONENT_BITS; bit_index++) begin
-      if (magnitude[bit_index]) begin
-        result = bit_index < 15 ? 4'(bit_index + 1) : 4'd15;
+    for (int class_index = 1; class_index < 16; class_index++) begin
+      low_mask = (COMPONENT_BITS)'((1 << (class_index - 1)) - 1);
+      if (difference[COMPONENT_BITS] ? ((bits | low_mask) != '1) || ((bits & low_mask) == '0)
+                                     : (bits & ~low_mask) != '0) begin
+        result = 4'(class_index);
       end
     end
     return result;
   endfunction
 
-  logic [14:0]      newmv_flag;
-  logic [14:0]      other_flag;
-  logic [14:0]      global_flag;
-  logic [14:0]      nearest_flag;
-  logic [14:0]      near_flag;
-  logic [2:0][14:0] drl_stay;
-  logic [2:0][14:0] drl_move;
-  logic [3:0][14:0] mode_rate;
-  logic [2:0][14:0] newmv_rate;
+  logic [2:0][11:0] drl_stay;
+  logic [2:0][11:0] drl_move;
 
   // DRL terms are zeroed where the list is too short for the DRL bit to be coded.
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      drl_stay[index] = 15'(cfg.rate[RATE_DRL + 2 * int'(ranked_drl[index])]);
-      drl_move[index] = 15'(cfg.rate[RATE_DRL + 2 * int'(ranked_drl[index]) + 1]);
+      drl_stay[index] = ranked_drl_stay[index];
+      drl_move[index] = ranked_drl_move[index];
       if (ranked_count <= 4'(index + 1)) begin
-        drl_stay[index] = 15'd0;
-        drl_move[index] = 15'd0;
+        drl_stay[index] = 12'd0;
+        drl_move[index] = 12'd0;
       end
     end
-    newmv_flag = 15'(cfg.rate[RATE_NEWMV + 2 * int'(ranked_new_context)]);
-    other_flag = 15'(cfg.rate[RATE_NEWMV + 2 * int'(ranked_new_context) + 1]);
-    global_flag = 15'(cfg.rate[RATE_GLOBAL + 2 * int'(ranked_zero) + 1]);
-    nearest_flag = 15'(cfg.rate[RATE_REFMV + 2 * int'(ranked_ref_context)]);
-    near_flag = 15'(cfg.rate[RATE_REFMV + 2 * int'(ranked_ref_context) + 1]);
-    mode_rate[0] = other_flag + global_flag + nearest_flag;
-    mode_rate[1] = other_flag + global_flag + near_flag + drl_stay[1];
-    mode_rate[2] = other_flag + global_flag + near_flag + drl_move[1] + drl_stay[2];
-    mode_rate[3] = other_flag + global_flag + near_flag + drl_move[1] + drl_move[2];
-    newmv_rate[0] = newmv_flag + drl_stay[0];
-    newmv_rate[1] = newmv_flag + drl_move[0] + drl_stay[1];
-    newmv_rate[2] = newmv_flag + drl_move[0] + drl_move[1];
+    lane_newmv_rate[0] = 15'(ranked_newmv_flag) + 15'(drl_stay[0]);
+    lane_newmv_rate[1] = 15'(ranked_newmv_flag) + 15'(drl_move[0]) + 15'(drl_stay[1]);
+    lane_newmv_rate[2] = 15'(ranked_newmv_flag) + 15'(drl_move[0]) + 15'(drl_move[1]);
+    lane_mode_common = {ranked_global_flag, ranked_other_flag};
+    lane_mode_term[0] = {12'd0, 12'd0, ranked_nearest_flag};
+    lane_mode_term[1] = {12'd0, drl_stay[1], ranked_near_flag};
+    lane_mode_term[2] = {drl_stay[2], drl_move[1], ranked_near_flag};
+    lane_mode_term[3] = {drl_move[2], drl_move[1], ranked_near_flag};
   end
 
-  logic [7:0]            force_none;
-  logic [7:0][2:0][3:0]  row_class;
-  logic [7:0][2:0][3:0]  col_class;
+  assign lane_mode_valid = ranked_valid;
+  assign lane_mvd_rate = rate_table[RATE_MVD +: 16];
 
-  always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      force_none[index] = 4'(index) >= ranked_count
-                          || ranked_mv[index].row > 4095 || ranked_mv[index].row < -4095
-                          || ranked_mv[index].col > 4095 || ranked_mv[index].col < -4095;
-      for (int base = 0; base < 3; base++) begin
-        row_class[index][base] = 4'd0;
-        col_class[index][base] = 4'd0;
-        if (index > base) begin
-          row_class[index][base] = mv_class(ranked_mv[index].row, ranked_mv[base].row);
-          col_class[index][base] = mv_class(ranked_mv[index].col, ranked_mv[base].col);
-        end
-      end
-    end
-    for (int index = 0; index < 3; index++) begin
-      for (int base = index + 1; base < 3; base++) begin
-        row_class[index][base] = row_class[base][index];
-        col_class[index][base] = col_class[base][index];
-      end
-    end
-  end
+  // Each lane has its own copy of ranked_valid to pick the half, so no copy drives more than
+  // about 40 multiplexer bits.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic first_half;
 
-  // The costing list is read by the lanes in two halves. Entries 4 to 7 wait in the upper
-  // registers and move down after the first half, so the lanes read registers without a mux.
-  mv_t [3:0]            lower_mv;
-  logic [3:0]           lower_force;
-  logic [3:0][2:0][3:0] lower_row_class;
-  logic [3:0][2:0][3:0] lower_col_class;
-  mv_t [3:0]            upper_mv;
-  logic [3:0]           upper_force;
-  logic [3:0][2:0][3:0] upper_row_class;
-  logic [3:0][2:0][3:0] upper_col_class;
-  logic [3:0][14:0]     cost_mode_rate;
-  logic [2:0][14:0]     cost_newmv_rate;
-  logic [2:0]           cost_predictor_valid;
-  logic                 cost_valid;
-  logic                 cost_second;
-  logic                 shift_down;
-  logic                 upper_clk;
-  logic                 lower_clk;
-
-  assign shift_down = cost_valid && !cost_second;
-
-  clock_gate u_upper_gate (
-    .clk         (clk),
-    .enable      (ranked_valid),
-    .test_enable (test_enable),
-    .gated_clk   (upper_clk)
-  );
-
-  clock_gate u_lower_gate (
-    .clk         (clk),
-    .enable      (ranked_valid || shift_down),
-    .test_enable (test_enable),
-    .gated_clk   (lower_clk)
-  );
-
-  always_ff @(posedge upper_clk) begin
-    for (int index = 0; index < 4; index++) begin
-      upper_mv[index] <= ranked_mv[index + 4];
-      upper_force[index] <= force_none[index + 4];
-      upper_row_class[index] <= row_class[index + 4];
-      upper_col_class[index] <= col_class[index + 4];
-    end
-    cost_mode_rate <= mode_rate;
-    cost_newmv_rate <= newmv_rate;
-    for (int base = 0; base < 3; base++) begin
-      cost_predictor_valid[base] <= ranked_count > 4'(base);
-    end
-  end
-
-  always_ff @(posedge lower_clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (ranked_valid) begin
-        lower_mv[index] <= ranked_mv[index];
-        lower_force[index] <= force_none[index];
-        lower_row_class[index] <= row_class[index];
-        lower_col_class[index] <= col_class[index];
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n || drop) begin
+        first_half <= 1'b0;
       end else begin
-        lower_mv[index] <= upper_mv[index];
-        lower_force[index] <= upper_force[index];
-        lower_row_class[index] <= upper_row_class[index];
-        lower_col_class[index] <= upper_col_class[index];
+        first_half <= issue;
       end
     end
+
+    assign lane_mv[lane] = first_half ? ranked_mv[lane] : ranked_mv[lane + 4];
+    assign lane_in_list[lane] = (first_half ? 4'(lane) : 4'(lane + 4)) < ranked_count;
+
+    for (genvar base = 0; base < 3; base++) begin : g_base
+      assign lane_row_class[lane][base] = mv_class(lane_mv[lane].row, ranked_mv[base].row);
+      assign lane_col_class[lane][base] = mv_class(lane_mv[lane].col, ranked_mv[base].col);
+    end
   end
+
+  for (genvar base = 0; base < 3; base++) begin : g_predictor
+    assign lane_predictor_valid[base] = ranked_count > 4'(base);
+  end
+
+  logic cost_valid;
+  logic cost_second;
+
+  assign lane_candidate_load = ranked_valid || (cost_valid && !cost_second);
 
   always_ff @(posedge clk) begin
     if (!rst_n || drop) begin
@@ -657,18 +731,8 @@ module sort
 
   // LANES AND OUTPUT REGISTER
 
-  always_comb begin
-    lane_load = cost_valid;
-    lane_mv = lower_mv;
-    lane_force = lower_force;
-    lane_row_class = lower_row_class;
-    lane_col_class = lower_col_class;
-    lane_mode_valid = !cost_second;
-    lane_mode_rate = cost_mode_rate;
-    lane_newmv_rate = cost_newmv_rate;
-    lane_predictor_valid = cost_predictor_valid;
-    hold_load = result_valid && !result_second;
-    list_load = land;
-  end
+  assign lane_product_load = cost_valid;
+  assign hold_load = result_valid && !result_second;
+  assign list_load = land;
 
 endmodule
