@@ -25,22 +25,28 @@ module extra_search
   // stack. A reference with sign bias 1 sees every MV negated, which keeps equality, so one
   // list of the first three distinct MVs with their cells serves all seven references.
 
-  typedef struct packed {
-    logic [4:0]         ref_code;
-    logic signed [12:0] mv0_row;
-    logic signed [12:0] mv0_col;
-    logic signed [12:0] mv1_row;
-    logic signed [12:0] mv1_col;
-  } motion_t;
-
-  typedef struct packed {
-    motion_t    motion;
-    logic [1:0] size;                        // width above, height on the left
-  } cell_t;
-
   typedef logic signed [$bits(mv_t) / 2 - 1:0] component_t;
 
+  typedef struct packed {
+    logic [1:0]               valid;         // the first and second reference are not intra
+    logic [1:0]               negate;        // their sign bias
+    logic signed [1:0][12:0]  row;
+    logic signed [1:0][12:0]  col;
+    logic [1:0]               size;          // width above, height on the left
+  } cell_t;
+
   // CAPTURE
+
+  // The references of a cell are decoded as it is captured, which keeps the decode and the sign
+  // bias lookup out of the walk.
+  function automatic cell_t prepare(input record_t neighbor, input logic [1:0] size, input logic [REFS:0] bias);
+    logic [2:0] first;
+    logic [2:0] second;
+    first = first_ref(neighbor.ref_code);
+    second = second_ref(neighbor.ref_code);
+    return {second != 3'd0, first != 3'd0, bias[second], bias[first],
+            neighbor.mv1_row, neighbor.mv0_row, neighbor.mv1_col, neighbor.mv0_col, size};
+  endfunction
 
   cell_t [7:0] above;
   cell_t [7:0] left;
@@ -54,17 +60,14 @@ module extra_search
     .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    for (int index = 0; index < 8; index++) begin
-      above[index] <= {info_above[index].ref_code,
-                       info_above[index].mv0_row, info_above[index].mv0_col,
-                       info_above[index].mv1_row, info_above[index].mv1_col,
-                       info_above[index].width};
-      left[index] <= {info_left[index].ref_code,
-                      info_left[index].mv0_row, info_left[index].mv0_col,
-                      info_left[index].mv1_row, info_left[index].mv1_col,
-                      info_left[index].height};
+  for (genvar index = 0; index < 8; index++) begin : g_capture
+    always_ff @(posedge capture_clk) begin
+      above[index] <= prepare(info_above[index], info_above[index].width, {sign_bias, 1'b0});
+      left[index] <= prepare(info_left[index], info_left[index].height, {sign_bias, 1'b0});
     end
+  end
+
+  always_ff @(posedge capture_clk) begin
     limit_code <= info_width < info_height ? info_width : info_height;
   end
 
@@ -78,15 +81,10 @@ module extra_search
     return value;
   endfunction
 
-  function automatic logic [1:0] cell_valid(input logic [4:0] code);
-    return {second_ref(code) != 3'd0, first_ref(code) != 3'd0};
-  endfunction
-
-  // Bit c of the bias is the sign bias of reference code c, code 0 being intra.
-  function automatic mv_t [1:0] cell_mv(input motion_t neighbor, input logic [REFS:0] bias);
+  function automatic mv_t [1:0] cell_mv(input cell_t neighbor);
     mv_t [1:0] value;
-    value[0] = oriented(neighbor.mv0_row, neighbor.mv0_col, bias[first_ref(neighbor.ref_code)]);
-    value[1] = oriented(neighbor.mv1_row, neighbor.mv1_col, bias[second_ref(neighbor.ref_code)]);
+    value[0] = oriented(neighbor.row[0], neighbor.col[0], neighbor.negate[0]);
+    value[1] = oriented(neighbor.row[1], neighbor.col[1], neighbor.negate[1]);
     return value;
   endfunction
 
@@ -128,8 +126,8 @@ module extra_search
       row_mv_in = {column_mv[append_index], column_mv[append_index]};
       row_tag_in = column_tag[append_index];
     end else begin
-      row_valid_in = row_walk ? cell_valid(row_cell.motion.ref_code) : 2'b00;
-      row_mv_in = cell_mv(row_cell.motion, {sign_bias, 1'b0});
+      row_valid_in = row_walk ? row_cell.valid : 2'b00;
+      row_mv_in = cell_mv(row_cell);
       row_tag_in = {1'b0, row_index[2:0]};
     end
   end
@@ -150,8 +148,8 @@ module extra_search
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (desc_start),
-    .in_valid   (column_walk ? cell_valid(column_cell.motion.ref_code) : 2'b00),
-    .in_mv      (cell_mv(column_cell.motion, {sign_bias, 1'b0})),
+    .in_valid   (column_walk ? column_cell.valid : 2'b00),
+    .in_mv      (cell_mv(column_cell)),
     .in_tag     ({1'b1, column_index[2:0]}),
     .list_mv    (column_mv),
     .list_tag   (column_tag),
