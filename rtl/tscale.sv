@@ -133,19 +133,19 @@ module tscale
   } distance_digits_t;
 
   function automatic distance_digits_t recode_distance(input logic [5:0] distance);
-    distance_digits_t  digits;
+    logic [2:0]        negative;
+    logic [2:0][1:0]   size;
     logic [6:0]        bits;
     logic signed [2:0] digit;
     bits = {distance, 1'b0};
-    digits.sign = distance[5];
     for (int index = 0; index < 3; index++) begin
       digit = (bits[2 * index + 1] ? 3'sd1 : 3'sd0)
             + (bits[2 * index] ? 3'sd1 : 3'sd0)
             - (bits[2 * index + 2] ? 3'sd2 : 3'sd0);
-      digits.negative[index] = digit[2];
-      digits.size[index] = digit[2] ? 2'(-digit) : 2'(digit);
+      negative[index] = digit[2];
+      size[index] = digit[2] ? 2'(-digit) : 2'(digit);
     end
-    return digits;
+    return {distance[5], negative, size};
   endfunction
 
   // Stage 2 product from three rows of 0, P or 2P. Half away from zero at 2^14 means a negative product
@@ -157,14 +157,18 @@ module tscale
     carry_save_t      first;
     carry_save_t      second;
     logic [32:0]      sum;
+    logic [2:0]       negative;
+    logic [2:0][1:0]  size;
+    negative = digits.negative;
+    size = digits.size;
     correction = (product[26] ^ digits.sign) ? 33'd8191 : 33'd8192;
     for (int index = 0; index < 3; index++) begin
-      case (digits.size[index])
+      case (size[index])
         2'd1:    row[index] = 33'(product);
         2'd2:    row[index] = 33'(product) << 1;
         default: row[index] = '0;
       endcase
-      if (digits.negative[index]) begin
+      if (negative[index]) begin
         row[index] = ~row[index];
         correction = correction + (33'd1 << (2 * index));
       end
@@ -220,11 +224,15 @@ module tscale
   logic signed [SLOTS-1:0][26:0] stage1_row;
   logic signed [SLOTS-1:0][26:0] stage1_col;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+  logic [SLOTS-1:0] entry_valid;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage1
+    always_ff @(posedge clk) begin
       stage1_row[slot] <= field_product(tread_entry[slot][12:0], div_mult(tread_entry[slot][30:26]), triple_div_mult(tread_entry[slot][30:26]));
       stage1_col[slot] <= field_product(tread_entry[slot][25:13], div_mult(tread_entry[slot][30:26]), triple_div_mult(tread_entry[slot][30:26]));
     end
+
+    assign entry_valid[slot] = tread_slot_valid[slot] && tread_entry[slot][30:26] != 5'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -235,7 +243,7 @@ module tscale
     end else begin
       stage1_valid <= tread_valid;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        stage1_slot_valid[slot] <= tread_valid && tread_slot_valid[slot] && tread_entry[slot][30:26] != 5'd0;
+        stage1_slot_valid[slot] <= tread_valid && entry_valid[slot];
         stage1_first[slot] <= tread_valid && tread_first[slot];
       end
     end
@@ -243,23 +251,28 @@ module tscale
 
   // STAGE 2: TIMES DISTANCE AND ROUNDING
 
-  // The configuration only changes while the core is idle for a commit, so its recoding is registered.
-  distance_digits_t [REFS-1:0] distance_digits;
-
-  always_ff @(posedge clk) begin
-    for (int reference = 0; reference < REFS; reference++) begin
-      distance_digits[reference] <= recode_distance(cfg.ref_distance[reference]);
-    end
-  end
-
+  // The configuration only changes while the core is idle for a commit, so its recoding is
+  // registered. Each slot has its own copy, which keeps the fanout of a digit near 70 bits.
   logic                                    stage2_valid;
   logic [SLOTS-1:0]                        stage2_slot_valid;
   logic [SLOTS-1:0]                        stage2_first;
   logic signed [SLOTS-1:0][REFS-1:0][18:0] stage2_row;
   logic signed [SLOTS-1:0][REFS-1:0][18:0] stage2_col;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
+  logic [REFS-1:0][5:0] ref_distance;
+
+  assign ref_distance = cfg.ref_distance;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage2
+    distance_digits_t [REFS-1:0] distance_digits;
+
+    (* keep *) always_ff @(posedge clk) begin
+      for (int reference = 0; reference < REFS; reference++) begin
+        distance_digits[reference] <= recode_distance(ref_distance[reference]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
       for (int reference = 0; reference < REFS; reference++) begin
         stage2_row[slot][reference] <= round_projection(stage1_row[slot], distance_digits[reference]);
         stage2_col[slot][reference] <= round_projection(stage1_col[slot], distance_digits[reference]);
@@ -281,11 +294,19 @@ module tscale
 
   // STAGE 3: CLAMP AND PRECISION
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      for (int reference = 0; reference < REFS; reference++) begin
-        tp_mv[slot][reference].row <= lower_precision(stage2_row[slot][reference], cfg.force_integer, cfg.allow_high_precision);
-        tp_mv[slot][reference].col <= lower_precision(stage2_col[slot][reference], cfg.force_integer, cfg.allow_high_precision);
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage3
+    logic force_integer;
+    logic allow_high_precision;
+
+    (* keep *) always_ff @(posedge clk) begin
+      force_integer <= cfg.force_integer;
+      allow_high_precision <= cfg.allow_high_precision;
+    end
+
+    for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
+      always_ff @(posedge clk) begin
+        tp_mv[slot][reference].row <= lower_precision(stage2_row[slot][reference], force_integer, allow_high_precision);
+        tp_mv[slot][reference].col <= lower_precision(stage2_col[slot][reference], force_integer, allow_high_precision);
       end
     end
   end
