@@ -649,6 +649,16 @@ module sort
     return result;
   endfunction
 
+  // Three rates are compressed in carry-save form before one carry-propagate add.
+  function automatic logic [14:0] add_three(input logic [11:0] first, input logic [11:0] second,
+                                            input logic [11:0] third);
+    logic [14:0] total;
+    logic [14:0] carries;
+    total = 15'(first) ^ 15'(second) ^ 15'(third);
+    carries = ((15'(first) & 15'(second)) | (15'(first) & 15'(third)) | (15'(second) & 15'(third))) << 1;
+    return total + carries;
+  endfunction
+
   logic [2:0][11:0] drl_stay;
   logic [2:0][11:0] drl_move;
 
@@ -662,9 +672,9 @@ module sort
         drl_move[index] = 12'd0;
       end
     end
-    lane_newmv_rate[0] = 15'(ranked_newmv_flag) + 15'(drl_stay[0]);
-    lane_newmv_rate[1] = 15'(ranked_newmv_flag) + 15'(drl_move[0]) + 15'(drl_stay[1]);
-    lane_newmv_rate[2] = 15'(ranked_newmv_flag) + 15'(drl_move[0]) + 15'(drl_move[1]);
+    lane_newmv_rate[0] = add_three(ranked_newmv_flag, drl_stay[0], 12'd0);
+    lane_newmv_rate[1] = add_three(ranked_newmv_flag, drl_move[0], drl_stay[1]);
+    lane_newmv_rate[2] = add_three(ranked_newmv_flag, drl_move[0], drl_move[1]);
     lane_mode_common = {ranked_global_flag, ranked_other_flag};
     lane_mode_term[0] = {12'd0, 12'd0, ranked_nearest_flag};
     lane_mode_term[1] = {12'd0, drl_stay[1], ranked_near_flag};
@@ -675,21 +685,22 @@ module sort
   assign lane_mode_valid = ranked_valid;
   assign lane_mvd_rate = rate_table[RATE_MVD +: 16];
 
-  // Each lane has its own copy of ranked_valid to pick the half, so no copy drives more than
-  // about 40 multiplexer bits.
+  // Each MV component of a lane has its own copy of ranked_valid to pick the half, so no copy
+  // drives more than about 20 multiplexer bits.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic first_half;
+    logic [1:0] first_half;                  // for the row and the column
 
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n || drop) begin
-        first_half <= 1'b0;
+        first_half <= 2'b00;
       end else begin
-        first_half <= issue;
+        first_half <= {2{issue}};
       end
     end
 
-    assign lane_mv[lane] = first_half ? ranked_mv[lane] : ranked_mv[lane + 4];
-    assign lane_in_list[lane] = (first_half ? 4'(lane) : 4'(lane + 4)) < ranked_count;
+    assign lane_mv[lane].row = first_half[0] ? ranked_mv[lane].row : ranked_mv[lane + 4].row;
+    assign lane_mv[lane].col = first_half[1] ? ranked_mv[lane].col : ranked_mv[lane + 4].col;
+    assign lane_in_list[lane] = (first_half[0] ? 4'(lane) : 4'(lane + 4)) < ranked_count;
 
     for (genvar base = 0; base < 3; base++) begin : g_base
       assign lane_row_class[lane][base] = mv_class(lane_mv[lane].row, ranked_mv[base].row);
