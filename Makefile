@@ -6,7 +6,7 @@ include flow/flow.mk
 .PHONY: help clean
 help:
 	@echo "flow:     synth floorplan pins pdn scan gpl place cts grt route eco finish gds"
-	@echo "checks:   clock-report vt-share reset-x own-checks"
+	@echo "checks:   clock-report vt-share reset-x scan-flush own-checks"
 	@echo "sign-off: signoff (everything from a clean checkout to GDS, then the command and the own checks)"
 	@echo "ci:       test ci-flow early"
 	@echo "other:    model cases clean run-STAGE"
@@ -30,7 +30,7 @@ INSERTION_LIMIT := 350
 SKEW_LIMIT := 80
 SLVT_LIMIT := 32
 
-.PHONY: clock-report vt-share reset-x own-checks signoff
+.PHONY: clock-report vt-share reset-x scan-flush own-checks signoff
 clock-report:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
@@ -41,8 +41,11 @@ vt-share:
 reset-x:
 	scripts/reset_x.sh
 
+scan-flush:
+	python3 scripts/scan_flush.py --odb $(MVREF_BUILD)/6_final.odb --chains $(MVREF_BUILD)/reports/scan_chains.txt
+
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := clock-report vt-share reset-x
+OWN_CHECKS := clock-report vt-share reset-x scan-flush
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

@@ -303,6 +303,45 @@ Clocks, resets and modes
 - Clock gates are the kit's ICG cell in ``clock_gate``, with the test enable on ``scan_en``. The stacks, the sorted buffer and the lanes are gated by their load enables.
 - Modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``scan_mode`` are 1 by case analysis and both clocks run at 10 ns. There are eight chains in the clk domain and one in the pclk domain.
 
+Scan chains
+^^^^^^^^^^^
+
+Synthesis maps every flop to ``DFFHQN``, and the scan stage swaps each one for its ``SDFH`` twin of the same drive and Vt, with SE on ``scan_en``. ``SDFH`` has only QN, so every stage inverts. The clock gates take ``scan_en`` as their test enable, so in shift every gated register is clocked.
+
+The chains are stitched by location right after global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - domain
+     - flops (current netlist)
+   * - 0 to 7
+     - ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 3,291 or 3,292 each
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``pclk``
+     - 736
+
+- A flop's domain is the clock port that its clock pin reaches through clock gates and buffers.
+- The clk flops are sorted from north to south and cut into eight bands of equal count, so the clk chains differ by one flop at most. The northernmost band goes to the northernmost ``scan_in`` pin.
+- Inside a band, the chain runs through strips about 3 um high, alternately west to east and back, starting with the strip nearest the pins. The strip count is even, so the chain ends near the west edge where its pins are. The pclk chain is ordered the same way over all the pclk flops.
+- ``scan_in[i]`` drives the first stage's SI, and the last stage's QN drives ``scan_out[i]`` through a buffer, so the port's wire stays off a functional net.
+
+A bit applied to ``scan_in[i]`` before rising edge j of the chain's clock appears on ``scan_out[i]`` after edge j + L - 1, where L is the chain's length, and it is inverted when L is odd. The stitching writes the chains in shift order, with the flops left out, to ``reports/scan_chains.txt`` in the build folder.
+
+Synchronizer stages are left out. The two flops of every ``sync_bit`` and ``reset_sync`` (14 flops) stay plain flops and join no chain, for two reasons:
+
+- A scan mux in front of a first stage adds logic on the asynchronous path.
+- A chain link from a first stage gives it a second load, and a chain that ends on a first stage fails the crossing check.
+
+The ``reset_sync`` flops also need their asynchronous clear, which no ASAP7 scan flop has. The stages are found by their wrapper module, whose name survives hierarchical synthesis. ``scan_mode`` has no load, because no reset or clock needs a bypass in shift.
+
+The floorplan check traces the nine chains in the placed database. The flush (``scripts/scan_flush.py``) simulates a netlist written from a stitched database, shifts a random pattern through all chains at once and checks every ``scan_out`` against the bit shifted in exactly L edges earlier.
+
 Budgets
 -------
 

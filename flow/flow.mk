@@ -98,7 +98,7 @@ scan: pdn
 	  $(MVREF_BUILD)/3_1_scan.odb,$(call run_openroad,scan_swap,3_1_scan))
 
 gpl: scan
-	$(call run_stage,gpl,$(STAMPS)/scan flow/common.tcl flow/global_place.tcl $(SDC_FILE),$(PLACE_SETTINGS),\
+	$(call run_stage,gpl,$(STAMPS)/scan flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILE),$(PLACE_SETTINGS),\
 	  $(MVREF_BUILD)/3_2_gpl.odb,$(call run_openroad,global_place,3_2_gpl))
 
 place: gpl

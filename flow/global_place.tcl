@@ -27,4 +27,7 @@ global_placement \
   -routability_driven \
   -density $::env(PLACE_DENSITY)
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 write_db $build/3_2_gpl.odb

@@ -27,9 +27,24 @@ proc next_tie_net {} {
   return $net
 }
 
+# SYNCHRONIZERS
+# Synchronizer stages stay plain flops and out of the chains. A scan mux would add logic to the
+# asynchronous input of a first stage, and a chain link would give a first stage a second load.
+# The wrappers' module names survive hierarchical synthesis, so their flops are found by module.
+set synchronizer_modules {sync_bit reset_sync}
+
+proc synchronizer_stage {inst} {
+  global synchronizer_modules
+  set module [$inst getModule]
+  if {$module eq "NULL"} {
+    return 0
+  }
+  return [expr {[lindex [split [$module getName] {$}] 0] in $synchronizer_modules}]
+}
+
 # SWAP
 # ASAP7 scan flops have pins that plain flops lack, so swapMaster refuses them. Each flop is
-# replaced by its twin under the same name, on the same nets.
+# replaced by its twin under the same name, on the same nets and in the same module.
 set swapped {}
 set skipped {}
 set flops {}
@@ -41,15 +56,21 @@ foreach inst [$block getInsts] {
 
 foreach inst [lsort -command compare_names $flops] {
   set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    continue
+  }
+  if {[synchronizer_stage $inst]} {
+    lappend skipped [list [$inst getName] $master_name "synchronizer stage"]
+    continue
+  }
   set twin_name [scan_twin $master_name]
   if {$twin_name eq ""} {
-    if {![string match ICG* $master_name]} {
-      lappend skipped [list [$inst getName] $master_name]
-    }
+    lappend skipped [list [$inst getName] $master_name "no scan twin"]
     continue
   }
 
   set name [$inst getName]
+  set module [$inst getModule]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -57,6 +78,9 @@ foreach inst [lsort -command compare_names $flops] {
   odb::dbInst_destroy $inst
 
   set twin [odb::dbInst_create $block [$db findMaster $twin_name] $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $twin
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$twin findITerm $pin] connect $net
@@ -78,9 +102,9 @@ puts $stream "swapped [llength $swapped] flops, skipped [llength $skipped], tie 
 foreach kind [lsort -unique [lmap row $swapped { lindex $row 1 }]] {
   puts $stream [format "  %6d  %s" [llength [lsearch -all -index 1 -exact $swapped $kind]] $kind]
 }
-puts $stream "skipped (no scan twin):"
+puts $stream "skipped:"
 foreach row $skipped {
-  puts $stream "  [lindex $row 0] ([lindex $row 1])"
+  puts $stream "  [lindex $row 0] ([lindex $row 1], [lindex $row 2])"
 }
 close $stream
 utl::info FLW 831 "swapped [llength $swapped] flops, skipped [llength $skipped]"

@@ -8,6 +8,8 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHAIN_DOMAINS = ["clk"] * 8 + ["pclk"]
+SYNCHRONIZER_MODULES = ("sync_bit", "reset_sync")
 
 DUMP_TCL = r"""
 read_db $::env(CHECK_ODB)
@@ -49,12 +51,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc net_name {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "-"
+  }
+  return [[$iterm getNet] getName]
+}
+
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match SDF* $master_name]} {
-    set si [[$inst findITerm SI] getNet]
-    set qn [[$inst findITerm QN] getNet]
-    puts $out "SCAN [$inst getName] [expr {$si eq "NULL" ? "-" : [$si getName]}] [expr {$qn eq "NULL" ? "-" : [$qn getName]}]"
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isSequential] && ![$master isBlock]} {
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      puts $out "GATE [$inst getName] [net_name [$inst findITerm CLK]] [net_name [$inst findITerm GCLK]]"
+    } else {
+      set module [$inst getModule]
+      set type [expr {$module eq "NULL" ? "-" : [lindex [split [$module getName] {$}] 0]}]
+      set scan [expr {[$master findMTerm SI] ne "NULL"}]
+      puts $out "FLOP [$inst getName] $master_name $type $scan [net_name [$inst findITerm CLK]] [net_name [$inst findITerm SI]] [net_name [$inst findITerm QN]]"
+    }
   } elseif {[regexp {^(BUF|INV)} $master_name]} {
     set in [[$inst findITerm A] getNet]
     set outnet [[$inst findITerm Y] getNet]
@@ -148,8 +163,6 @@ def main():
     parser.add_argument("--odb", default=os.path.join(ROOT, "build/mvref/3_2_gpl.odb"))
     parser.add_argument("--settings", nargs="+",
                         default=[os.path.join(ROOT, "flow/config.mk"), os.path.join(ROOT, "flow/settings.mk")])
-    parser.add_argument("--chains", type=int, default=0,
-                        help="number of scan chains to trace from scan_in to scan_out")
     parser.add_argument("--band-max", type=float, default=80.0,
                         help="highest cell density of any horizontal band, in percent of its rows")
     args = parser.parse_args()
@@ -331,51 +344,85 @@ def main():
     report.check("signal pin layers", not high_pins, f"{len(high_pins)} signal pins above M7")
 
     # SCAN CHAINS
-    if args.chains:
-        scan_flops = [r for r in records if r[0] == "SCAN"]
-        by_input = {}
-        for _, name, si, _ in scan_flops:
-            by_input.setdefault(si, []).append(name)
-        output = {name: qn for _, name, _, qn in scan_flops}
-        passes = {}
-        for r in records:
-            if r[0] == "PASS":
-                passes.setdefault(r[2], []).append(r[3])
-        port_net = {r[1]: r[2] for r in records if r[0] == "PORTNET"}
+    flops = [r for r in records if r[0] == "FLOP"]
+    scan_flops = [r for r in flops if r[4] == "1"]
+    by_input = {}
+    for r in scan_flops:
+        by_input.setdefault(r[6], []).append(r[1])
+    output = {r[1]: r[7] for r in scan_flops}
+    passes = {}
+    driven_by = {}
+    for r in records:
+        if r[0] == "PASS":
+            passes.setdefault(r[2], []).append(r[3])
+            driven_by[r[3]] = r[2]
+        elif r[0] == "GATE":
+            driven_by[r[3]] = r[2]
+    port_net = {r[1]: r[2] for r in records if r[0] == "PORTNET"}
+    net_port = {net: port for port, net in port_net.items()}
 
-        # Follow buffers and inverters from a net to the next scan input or the chain's end.
-        def next_hop(net, end):
-            seen = set()
-            queue = [net]
-            while queue:
-                current = queue.pop(0)
-                if current == end or current in by_input:
-                    return current
-                seen.add(current)
-                queue.extend(n for n in passes.get(current, []) if n not in seen)
-            return None
+    # A flop's domain is the port reached from its clock pin back through buffers and clock gates.
+    def domain(clock_net):
+        seen = set()
+        while clock_net not in net_port and clock_net in driven_by and clock_net not in seen:
+            seen.add(clock_net)
+            clock_net = driven_by[clock_net]
+        return net_port.get(clock_net, "unknown")
 
-        chained = set()
-        for index in range(args.chains):
-            end = port_net.get(f"scan_out[{index}]")
-            net = next_hop(port_net.get(f"scan_in[{index}]"), end)
-            length = 0
-            fault = ""
-            while net is not None and net != end:
-                flops = by_input[net]
-                if len(flops) != 1 or flops[0] in chained:
-                    fault = f", {net} feeds {len(flops)} scan inputs"
-                    net = None
-                    break
-                chained.add(flops[0])
-                length += 1
-                net = next_hop(output[flops[0]], end)
-            report.check(f"chain {index}", net is not None and length > 0,
-                         f"{length} flops from scan_in[{index}] to scan_out[{index}]{fault}")
-        report.check("chains cover flops", len(chained) == len(scan_flops),
-                     f"{len(chained)} of {len(scan_flops)} scan flops in chains")
-    else:
-        print("SKIP  scan chains: not stitched at this stage (--chains N traces them)")
+    flop_domain = {r[1]: domain(r[5]) for r in scan_flops}
+
+    # Follow buffers and inverters from a net to the next scan input or the chain's end.
+    def next_hop(net, end):
+        seen = set()
+        queue = [net]
+        while queue:
+            current = queue.pop(0)
+            if current == end or current in by_input:
+                return current
+            seen.add(current)
+            queue.extend(n for n in passes.get(current, []) if n not in seen)
+        return None
+
+    chained = set()
+    lengths = []
+    wrong_domain = []
+    for index, planned in enumerate(CHAIN_DOMAINS):
+        end = port_net.get(f"scan_out[{index}]")
+        net = next_hop(port_net.get(f"scan_in[{index}]"), end)
+        chain = []
+        fault = ""
+        while net is not None and net != end:
+            names = by_input[net]
+            if len(names) != 1 or names[0] in chained:
+                fault = f", {net} feeds {len(names)} scan inputs"
+                net = None
+                break
+            chained.add(names[0])
+            chain.append(names[0])
+            net = next_hop(output[names[0]], end)
+        report.check(f"chain {index}", net is not None and chain,
+                     f"{len(chain)} flops from scan_in[{index}] to scan_out[{index}]{fault}")
+        lengths.append(len(chain))
+        found = sorted({flop_domain[name] for name in chain})
+        if found and found != [planned]:
+            wrong_domain.append(f"chain {index} in {'+'.join(found)}, planned {planned}")
+    report.check("chain domains", not wrong_domain,
+                 f"chains 0-{len(CHAIN_DOMAINS) - 2} in clk and {len(CHAIN_DOMAINS) - 1} in pclk, "
+                 f"{len(wrong_domain)} off {wrong_domain[:3]}")
+    clk_lengths = [n for n, planned in zip(lengths, CHAIN_DOMAINS) if planned == "clk"]
+    report.check("chain balance", max(clk_lengths) - min(clk_lengths) <= 1,
+                 f"clk chains {min(clk_lengths)} to {max(clk_lengths)} flops, allowed one apart")
+    report.check("chains cover flops", len(chained) == len(scan_flops),
+                 f"{len(chained)} of {len(scan_flops)} scan flops in chains")
+
+    # Synchronizer stages stay plain flops, so no chain can end on a first stage.
+    # A wrapper without flops means the hierarchy was lost, and its stages cannot be told apart.
+    synchronizers = [r for r in flops if r[3] in SYNCHRONIZER_MODULES]
+    missing = [name for name in SYNCHRONIZER_MODULES if name not in {r[3] for r in synchronizers}]
+    scanned = [r[1] for r in synchronizers if r[4] == "1" or r[1] in chained]
+    lost = f", none found in {' or '.join(missing)}" if missing else ""
+    report.check("synchronizers unchained", not missing and not scanned,
+                 f"{len(synchronizers)} synchronizer flops, {len(scanned)} of them scan flops {scanned[:3]}{lost}")
 
     return report.failed
 

@@ -30,6 +30,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "no reset or clock needs a bypass in shift, so the test mode has no load"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
