@@ -43,6 +43,7 @@ PLACE_SETTINGS := MVREF_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAY
 PLACE_REPAIR_SETTINGS := $(PLACE_SETTINGS) SETUP_REPAIR SETUP_MARGIN TNS_END_PERCENT MAX_REPAIR_UTILIZATION
 ROUTE_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTING_ADJUSTMENT SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN \
   TNS_END_PERCENT MAX_REPAIR_UTILIZATION ANTENNA_MARGIN
+SHIFT_HOLD_SETTINGS := MVREF_DONT_USE CLOCK_WIRE_LAYER HOLD_MARGIN MAX_REPAIR_UTILIZATION
 ECO_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS HOLD_MARGIN MAX_REPAIR_UTILIZATION ECO_SETUP_WINDOW
 CTS_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
   CLOCK_GATE_GROUP CLOCK_GATE_CELL \
@@ -70,7 +71,7 @@ run_openroad = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
 RTL_INPUTS = $(MVREF_RTL)/files.f $(VERILOG_FILES)
 
-.PHONY: synth floorplan pins pdn scan gpl place cts grt route eco finish gds ci-flow early flow-clean
+.PHONY: synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds ci-flow early flow-clean
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in $(MVREF_RTL)/files.f"; exit 1; }
@@ -109,8 +110,12 @@ cts: place
 	$(call run_stage,cts,$(STAMPS)/place flow/common.tcl flow/corners.tcl flow/clock_gates.tcl flow/cts.tcl $(SDC_FILE),$(CTS_SETTINGS),\
 	  $(MVREF_BUILD)/4_1_cts.odb,$(call run_openroad,cts,4_1_cts))
 
-grt: cts
-	$(call run_stage,grt,$(STAMPS)/cts flow/common.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILE),$(ROUTE_SETTINGS),\
+shift-hold: cts
+	$(call run_stage,shift-hold,$(STAMPS)/cts flow/common.tcl flow/corners.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE),$(SHIFT_HOLD_SETTINGS),\
+	  $(MVREF_BUILD)/4_2_shift_hold.odb,$(call run_openroad,shift_hold,4_2_shift_hold))
+
+grt: shift-hold
+	$(call run_stage,grt,$(STAMPS)/shift-hold flow/common.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILE),$(ROUTE_SETTINGS),\
 	  $(MVREF_BUILD)/5_1_grt.odb,$(call run_openroad,global_route,5_1_grt))
 
 route: grt

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage_corners $build/4_1_cts.odb
+load_stage_corners $build/4_2_shift_hold.odb
 set_kit_rc
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
