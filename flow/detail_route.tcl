@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 load_stage_corners $build/5_1_grt.odb
 set_kit_rc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 if {![grt::have_routes]} {
   utl::error FLW 860 "5_1_grt.odb holds no global route"
 }
@@ -9,8 +10,6 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 5 \
   -verbose 1
 
@@ -20,8 +19,6 @@ while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
   incr rounds
 }

@@ -60,8 +60,6 @@ if {$fix_setup || $fix_hold} {
   global_route -end_incremental
   detailed_route \
     -output_drc $reports/5_3_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
   utl::info FLW 871 "ECO rerouted $touched net connections"
   connect_supplies
