@@ -46,3 +46,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - not run
      - 52% utilization, die 137.1 x 541.6 um
      - ``r03_placement.rst``
+   * - r04
+     - b2ebc4d
+     - clock tree (r03 placement)
+     - -0.777 (no setup repair)
+     - -2,371
+     - +0.004 at FF
+     - not run
+     - not run
+     - 40,472, 56% utilization
+     - ``r04_clock_tree.rst``
