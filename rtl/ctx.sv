@@ -73,12 +73,12 @@ module ctx
 
   // WRITE-BACKS
 
-  logic [7:0][7:0] cell_write;
+  logic [63:0] cell_write;                  // bit 8 * row + column
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
       for (int column = 0; column < 8; column++) begin
-        cell_write[row][column] = wb_valid
+        cell_write[8 * row + column] = wb_valid
                                && (3'(row) >> wb_height) == (wb_y8[2:0] >> wb_height)
                                && (3'(column) >> wb_width) == (wb_x8[2:0] >> wb_width);
       end
@@ -93,7 +93,7 @@ module ctx
 
       clock_gate u_cell_gate (
         .clk         (clk),
-        .enable      (cell_write[row][column]),
+        .enable      (cell_write[8 * row + column]),
         .test_enable (test_enable),
         .gated_clk   (cell_clock)
       );
@@ -161,7 +161,11 @@ module ctx
   );
 
   always_ff @(posedge activate_clock) begin
-    above_window <= prefetch;
+    for (int select = 0; select < 3; select++) begin
+      for (int column = 0; column < 8; column++) begin
+        above_window[select][column] <= prefetch[select][column];
+      end
+    end
     top_right <= prefetch_top_right;
     corner <= fetched_corner;
   end
