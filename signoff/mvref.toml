@@ -1,14 +1,14 @@
 include = "signoff/mvref.limits.toml"
 design = "design.json"
 
-# The final database by default; an earlier stage's for a check that needs no routing.
+# The final database and GDS by default; another stage or run by its name for a partial check.
 [vars]
 stage = "6_final"
 
 [files]
 synth = "build/mvref/1_synth.v"
 odb = "build/mvref/$stage.odb"
-gds = "build/mvref/6_final.gds"
+gds = "build/mvref/$stage.gds"
 
 # MODES
 [[mode]]
