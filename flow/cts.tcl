@@ -26,9 +26,17 @@ foreach sram [sram_instances] {
 }
 
 # TREE
+# Only the nets of the two clock pins get a tree. Each gate clone drives its registers directly,
+# so the gated nets need none, and a tree under every clone made the builder hold the free
+# registers back by three delay buffers (75 ps) to balance them.
+set root_nets {}
+foreach port {clk pclk} {
+  lappend root_nets [[[$block findBTerm $port] getNet] getName]
+}
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
+  -clk_nets $root_nets \
   -sink_clustering_enable \
   -repair_clock_nets
 
