@@ -29,22 +29,42 @@ Second build: gate clones
    * - figure (SS, late arrival with 5% derate)
      - stock gates
      - gate clones
+     - clones, root nets only
    * - largest register latency (``report_clock_skew``)
      - 505 ps
      - 429 ps
+     - 357 ps
    * - insertion delay, own script
      - not measured
      - 452 ps (an SRAM clock pin)
+     - 401 ps (a gated context register)
    * - skew, own script
      - not measured
      - 87 ps
+     - 83 ps
    * - delay buffers
      - 49
      - 79
+     - 0
 
 The latest register path (``u_link_in/desc_valid``, at the north edge) shows where the time goes: 57 ps from the port with the ``BUFx2`` driver of the constraints, three delay buffers (75 ps) that hold the register tree back to the clone tree, and nine buffer levels of about 25 ps each, three of them only to cross the 270 um from mid-height to the north end. The SRAM clock pin ``u_tfield_1`` hangs 24 um from its leaf buffer and arrives about 20 ps after the latest register.
 
-Both figures miss the specification's limits (350 ps and 80 ps). The clock tree stays open in ``signoff/pending``. What we expect to help, not yet tried: a tree without the separate register branch and its delay buffers (the gate clones already balance with a leaf buffer), a longer buffer distance on the M5 trunk, and hanging each SRAM on a leaf buffer placed next to its pin.
+Third build: tree on the clock pins' nets only
+----------------------------------------------
+
+The builder treats the 1,349 gate clones as macro sinks and builds a separate register tree (``clk_regs``, 4,011 registers), then a small tree under every clone, and delays the register tree to match. With ``-clk_nets`` naming only the nets of ``clk`` and ``pclk``, each clone drives its registers directly and no delay buffer is inserted. This is now the flow's setting (the trial had only ``clk`` listed, so ``pclk`` got no tree there).
+
+::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 1349 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 4011 sinks.
+    [INFO CTS-0036]  inserted 0 delay buffers
+
+    insertion delay 400.9 ps (limit 350) at u_ctx/g_row[3].g_column[4].stored[14]$_DFF_P_/CLK
+    earliest arrival 317.8 ps at g_lane[0].u_cost_lane/rate[7]$_DFF_P_/CLK
+    skew 83.1 ps (limit 80)
+
+Both figures still miss the specification's limits (350 ps and 80 ps), by 51 ps and 3 ps. The clock tree stays open in ``signoff/pending``. What we expect to help, not yet tried: one tree for clones and free registers together, a longer buffer distance on the M5 trunk, and a smaller root buffer at the pin (the port's ``BUFx2`` driver takes 57 ps into the two ``BUFx24`` roots).
 
 Repair after the tree
 ---------------------
