@@ -6,6 +6,7 @@ include flow/flow.mk
 .PHONY: help clean
 help:
 	@echo "flow:     synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds"
+	@echo "views:    views (LEF, Liberty per corner, netlist, SPEF, SDC and GDS in build/mvref/views)"
 	@echo "checks:   clock-report vt-share reset-x scan-flush own-checks"
 	@echo "sign-off: signoff (everything from a clean checkout to GDS, then the command and the own checks)"
 	@echo "ci:       test ci-flow early"

@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM = offscreen
 
 # KIT FILES
 # The platform's file lists are asked from ORFS once, so the own stages read the same views.
-KIT_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TAP_CELL_NAME TIELO_CELL_AND_PORT FILL_CELLS
+KIT_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES TAP_CELL_NAME TIELO_CELL_AND_PORT FILL_CELLS
 # The file is named by the digest of config.mk and the list, so a change of either makes a new one.
 KIT_MK := $(MVREF_BUILD)/kit-$(shell cat flow/config.mk | sha256sum | cut -c1-12)-$(shell echo '$(KIT_VARIABLES)' | sha256sum | cut -c1-8).mk
 $(KIT_MK):
@@ -71,7 +71,7 @@ run_openroad = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
 
 RTL_INPUTS = $(MVREF_RTL)/files.f $(VERILOG_FILES)
 
-.PHONY: synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds ci-flow early flow-clean
+.PHONY: synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds views ci-flow early flow-clean
 
 synth:
 	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL in $(MVREF_RTL)/files.f"; exit 1; }
@@ -140,6 +140,19 @@ gds: finish
 
 run-gds:
 	$(GDS_COMMAND)
+
+# HAND-OFF VIEWS
+# The models are written from an SDC without the input driving cells, because the timing model
+# would count the clock port's driver into every arc.
+VIEW_SDC_FILE := $(MVREF_BUILD)/views/mvref_views.sdc
+views: gds
+	@mkdir -p $(MVREF_BUILD)/views
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_SDC_FILE)
+	VIEW_CORNER=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_physical.log
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_SDC_FILE=$(VIEW_SDC_FILE) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	done
+	cp $(MVREF_BUILD)/6_final.gds $(MVREF_BUILD)/views/mvref.gds
 
 ci-flow: gpl
 	python3 scripts/check_floorplan.py --odb $(MVREF_BUILD)/3_2_gpl.odb
