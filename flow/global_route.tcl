@@ -48,3 +48,9 @@ report_tns >> $reports/5_1_summary.txt
 report_design_area >> $reports/5_1_summary.txt
 
 write_db $build/5_1_grt.odb
+
+# PICTURES
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/5_1_layout.png
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $reports/5_1_congestion.png
