@@ -56,3 +56,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - not run
      - 40,472, 56% utilization
      - ``r04_clock_tree.rst``
+   * - r05
+     - b2ebc4d, place fix 998fa8d
+     - global route (detailed route killed, out of memory)
+     - -0.777 (no setup repair)
+     - -2,371
+     - +0.004 at FF (placement estimate)
+     - 0 (after the scan-enable tree)
+     - not reached
+     - 40,472 before routing
+     - ``r05_routing_trial.rst``
