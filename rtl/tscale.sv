@@ -85,19 +85,19 @@ module tscale
   endfunction
 
   // Stage 1 product m * div_mult with m recoded in radix 8 (digits -4..4), so the table lookup of
-  // div_mult and 3 div_mult runs beside the recoding. A negative digit inverts its row and adds 1.
-  function automatic logic signed [26:0] field_product(input logic signed [12:0] value,
-                                                       input logic [14:0]        single,
-                                                       input logic [16:0]        triple);
+  // div_mult and 3 div_mult runs beside the recoding. The rows are 33 bits wide, so the sum and carry
+  // words add to the product modulo 2^33 and no carry propagation is needed before the register.
+  function automatic carry_save_t field_product(input logic signed [12:0] value,
+                                                input logic [14:0]        single,
+                                                input logic [16:0]        triple);
     logic [15:0]       bits;
     logic signed [3:0] digit;
     logic [2:0]        size;
-    logic [4:0][26:0]  row;
-    logic [26:0]       correction;
+    logic [4:0][32:0]  row;
+    logic [32:0]       correction;
     carry_save_t       first;
     carry_save_t       second;
     carry_save_t       third;
-    carry_save_t       fourth;
     bits = {value[12], value[12], value, 1'b0};
     correction = '0;
     for (int index = 0; index < 5; index++) begin
@@ -107,10 +107,10 @@ module tscale
             - (bits[3 * index + 3] ? 4'sd4 : 4'sd0);
       size = digit[3] ? 3'(-digit) : 3'(digit);
       case (size)
-        3'd1:    row[index] = 27'(single);
-        3'd2:    row[index] = 27'(single) << 1;
-        3'd3:    row[index] = 27'(triple);
-        3'd4:    row[index] = 27'(single) << 2;
+        3'd1:    row[index] = 33'(single);
+        3'd2:    row[index] = 33'(single) << 1;
+        3'd3:    row[index] = 33'(triple);
+        3'd4:    row[index] = 33'(single) << 2;
         default: row[index] = '0;
       endcase
       if (digit[3]) begin
@@ -118,11 +118,32 @@ module tscale
         correction[3 * index] = 1'b1;
       end
     end
-    first = compress(33'(row[0]), 33'(row[1]) << 3, 33'(row[2]) << 6);
-    second = compress(33'(row[3]) << 9, 33'(row[4]) << 12, 33'(correction));
+    first = compress(row[0], row[1] << 3, row[2] << 6);
+    second = compress(row[3] << 9, row[4] << 12, correction);
     third = compress(first.sum, first.carry, second.sum);
-    fourth = compress(third.sum, third.carry, second.carry);
-    return $signed(27'(fourth.sum) + 27'(fourth.carry));
+    return compress(third.sum, third.carry, second.carry);
+  endfunction
+
+  // Block sums of the stage 1 words. Carries between the 9-bit blocks are kept aside as bits 9, 18
+  // and 27 of a sparse word, and the carry out of bit 32 is dropped.
+  typedef struct packed {
+    logic [32:0] blocks;
+    logic [2:0]  carries;
+  } block_sum_t;
+
+  function automatic block_sum_t add_blocks(input carry_save_t words);
+    block_sum_t  result;
+    logic [9:0]  low;
+    logic [9:0]  middle;
+    logic [9:0]  high;
+    logic [5:0]  top;
+    low = 10'(words.sum[8:0]) + 10'(words.carry[8:0]);
+    middle = 10'(words.sum[17:9]) + 10'(words.carry[17:9]);
+    high = 10'(words.sum[26:18]) + 10'(words.carry[26:18]);
+    top = words.sum[32:27] + words.carry[32:27];
+    result.blocks = {top, high[8:0], middle[8:0], low[8:0]};
+    result.carries = {high[9], middle[9], low[9]};
+    return result;
   endfunction
 
   // A distance recoded in radix 4: digit k of -2..2 as a size (0, 1 for P, 2 for 2P) and a sign.
@@ -148,35 +169,74 @@ module tscale
     return {distance[5], negative, size};
   endfunction
 
-  // Stage 2 product from three rows of 0, P or 2P. Half away from zero at 2^14 means a negative product
-  // rounds with 8191 instead of 8192.
-  function automatic logic signed [18:0] round_projection(input logic signed [26:0] product,
-                                                          input distance_digits_t  digits);
-    logic [2:0][32:0] row;
-    logic [32:0]      correction;
-    carry_save_t      first;
-    carry_save_t      second;
-    logic [32:0]      sum;
-    logic [2:0]       negative;
-    logic [2:0][1:0]  size;
+  // Constant row of a distance: 8191 for rounding, 1 at digit k for each negated row, and -2^n for
+  // each negated carry bit at n, which enters the sparse row inverted. The negated digits sum to
+  // the negative part of the distance, which meets every block carry once.
+  function automatic logic [32:0] distance_constant(input distance_digits_t digits);
+    logic [2:0]      negative;
+    logic [2:0][1:0] size;
+    logic [5:0]      negative_part;
+    logic [4:0]      row_ones;
     negative = digits.negative;
     size = digits.size;
-    correction = (product[26] ^ digits.sign) ? 33'd8191 : 33'd8192;
+    negative_part = 6'({2{negative[0]}} & size[0])
+                  + (6'({2{negative[1]}} & size[1]) << 2)
+                  + (6'({2{negative[2]}} & size[2]) << 4);
+    row_ones = {negative[2], 1'b0, negative[1], 1'b0, negative[0]};
+    return 33'd8191 + 33'(row_ones) - 33'(negative_part) * 33'h008040200;
+  endfunction
+
+  // Stage 2 product from three rows of 0, P or 2P, a sparse row for the block carries and the
+  // constant row. Half away from zero at 2^14 means a negative product rounds with 8191 instead of
+  // 8192, so the missing 1 enters bit 0 of the sparse row for a positive product. The register keeps
+  // bits 14 and up as two words and the carry out of the bits below.
+  typedef struct packed {
+    logic [18:0] sum;
+    logic [18:0] carry;
+    logic        low_carry;
+  } projection_words_t;
+
+  function automatic projection_words_t project(input block_sum_t       product,
+                                                input logic             product_negative,
+                                                input distance_digits_t digits,
+                                                input logic [32:0]      constant);
+    logic [2:0][32:0]  row;
+    logic [32:0]       sparse;
+    carry_save_t       first;
+    carry_save_t       second;
+    carry_save_t       third;
+    logic [14:0]       low;
+    logic [2:0]        negative;
+    logic [2:0][1:0]   size;
+    logic [2:0]        carries;
+    projection_words_t result;
+    negative = digits.negative;
+    size = digits.size;
+    carries = product.carries;
+    sparse = '0;
+    sparse[0] = !(product_negative ^ digits.sign);
     for (int index = 0; index < 3; index++) begin
       case (size[index])
-        2'd1:    row[index] = 33'(product);
-        2'd2:    row[index] = 33'(product) << 1;
+        2'd1:    row[index] = product.blocks;
+        2'd2:    row[index] = product.blocks << 1;
         default: row[index] = '0;
       endcase
       if (negative[index]) begin
         row[index] = ~row[index];
-        correction = correction + (33'd1 << (2 * index));
+      end
+      for (int block = 0; block < 3; block++) begin
+        sparse[9 * block + 9 + 2 * index] = size[index] == 2'd1 && (carries[block] ^ negative[index]);
+        sparse[9 * block + 10 + 2 * index] = size[index] == 2'd2 && (carries[block] ^ negative[index]);
       end
     end
     first = compress(row[0], row[1] << 2, row[2] << 4);
-    second = compress(first.sum, first.carry, correction);
-    sum = second.sum + second.carry;
-    return sum[32:14];
+    second = compress(first.sum, first.carry, sparse);
+    third = compress(second.sum, second.carry, constant);
+    low = 15'(third.sum[13:0]) + 15'(third.carry[13:0]);
+    result.sum = third.sum[32:14];
+    result.carry = third.carry[32:14];
+    result.low_carry = low[14];
+    return result;
   endfunction
 
   // Clamp to 16383, then lower: integer MVs round the magnitude to a multiple of 8 (4 rounds down),
@@ -221,8 +281,10 @@ module tscale
   logic                          stage1_valid;
   logic [SLOTS-1:0]              stage1_slot_valid;
   logic [SLOTS-1:0]              stage1_first;
-  logic signed [SLOTS-1:0][26:0] stage1_row;
-  logic signed [SLOTS-1:0][26:0] stage1_col;
+  carry_save_t [SLOTS-1:0]       stage1_row;
+  carry_save_t [SLOTS-1:0]       stage1_col;
+  logic [SLOTS-1:0]              stage1_row_negative;
+  logic [SLOTS-1:0]              stage1_col_negative;
 
   logic [SLOTS-1:0] entry_valid;
 
@@ -230,6 +292,8 @@ module tscale
     always_ff @(posedge clk) begin
       stage1_row[slot] <= field_product(tread_entry[slot][12:0], div_mult(tread_entry[slot][30:26]), triple_div_mult(tread_entry[slot][30:26]));
       stage1_col[slot] <= field_product(tread_entry[slot][25:13], div_mult(tread_entry[slot][30:26]), triple_div_mult(tread_entry[slot][30:26]));
+      stage1_row_negative[slot] <= tread_entry[slot][12] && tread_entry[slot][30:26] != 5'd0;
+      stage1_col_negative[slot] <= tread_entry[slot][25] && tread_entry[slot][30:26] != 5'd0;
     end
 
     assign entry_valid[slot] = tread_slot_valid[slot] && tread_entry[slot][30:26] != 5'd0;
@@ -253,11 +317,11 @@ module tscale
 
   // The configuration only changes while the core is idle for a commit, so its recoding is
   // registered. Each slot has its own copy, which keeps the fanout of a digit near 70 bits.
-  logic                                    stage2_valid;
-  logic [SLOTS-1:0]                        stage2_slot_valid;
-  logic [SLOTS-1:0]                        stage2_first;
-  logic signed [SLOTS-1:0][REFS-1:0][18:0] stage2_row;
-  logic signed [SLOTS-1:0][REFS-1:0][18:0] stage2_col;
+  logic                                            stage2_valid;
+  logic [SLOTS-1:0]                                stage2_slot_valid;
+  logic [SLOTS-1:0]                                stage2_first;
+  projection_words_t [SLOTS-1:0][REFS-1:0]         stage2_row;
+  projection_words_t [SLOTS-1:0][REFS-1:0]         stage2_col;
 
   logic [REFS-1:0][5:0] ref_distance;
 
@@ -265,6 +329,9 @@ module tscale
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage2
     distance_digits_t [REFS-1:0] distance_digits;
+    logic [REFS-1:0][32:0]       distance_constants;
+    block_sum_t                  row_blocks;
+    block_sum_t                  col_blocks;
 
     (* keep *) always_ff @(posedge clk) begin
       for (int reference = 0; reference < REFS; reference++) begin
@@ -272,10 +339,17 @@ module tscale
       end
     end
 
+    for (genvar reference = 0; reference < REFS; reference++) begin : g_constant
+      assign distance_constants[reference] = distance_constant(distance_digits[reference]);
+    end
+
+    assign row_blocks = add_blocks(stage1_row[slot]);
+    assign col_blocks = add_blocks(stage1_col[slot]);
+
     always_ff @(posedge clk) begin
       for (int reference = 0; reference < REFS; reference++) begin
-        stage2_row[slot][reference] <= round_projection(stage1_row[slot], distance_digits[reference]);
-        stage2_col[slot][reference] <= round_projection(stage1_col[slot], distance_digits[reference]);
+        stage2_row[slot][reference] <= project(row_blocks, stage1_row_negative[slot], distance_digits[reference], distance_constants[reference]);
+        stage2_col[slot][reference] <= project(col_blocks, stage1_col_negative[slot], distance_digits[reference], distance_constants[reference]);
       end
     end
   end
@@ -292,7 +366,7 @@ module tscale
     end
   end
 
-  // STAGE 3: CLAMP AND PRECISION
+  // STAGE 3: FINAL SUM, CLAMP AND PRECISION
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage3
     logic force_integer;
@@ -304,9 +378,15 @@ module tscale
     end
 
     for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
+      logic signed [18:0] row_projection;
+      logic signed [18:0] col_projection;
+
+      assign row_projection = stage2_row[slot][reference].sum + stage2_row[slot][reference].carry + 19'(stage2_row[slot][reference].low_carry);
+      assign col_projection = stage2_col[slot][reference].sum + stage2_col[slot][reference].carry + 19'(stage2_col[slot][reference].low_carry);
+
       always_ff @(posedge clk) begin
-        tp_mv[slot][reference].row <= lower_precision(stage2_row[slot][reference], force_integer, allow_high_precision);
-        tp_mv[slot][reference].col <= lower_precision(stage2_col[slot][reference], force_integer, allow_high_precision);
+        tp_mv[slot][reference].row <= lower_precision(row_projection, force_integer, allow_high_precision);
+        tp_mv[slot][reference].col <= lower_precision(col_projection, force_integer, allow_high_precision);
       end
     end
   end
