@@ -73,55 +73,83 @@ module tscale
     return result;
   endfunction
 
-  function automatic logic [16:0] triple_div_mult(input logic [4:0] offset);
-    logic [16:0] value;
+  // Odd multiples and the negated value of div_mult, looked up by offset like div_mult itself.
+  typedef struct packed {
+    logic [14:0] single;
+    logic [16:0] triple;
+    logic [16:0] five;
+    logic [16:0] seven;
+    logic [32:0] negated;
+  } multiples_t;
+
+  function automatic multiples_t div_mult_multiples(input logic [4:0] offset);
+    multiples_t value;
     value = '0;
     for (int entry = 1; entry < 32; entry++) begin
       if (offset == 5'(entry)) begin
-        value = 17'(3 * div_mult(5'(entry)));
+        value.single = div_mult(5'(entry));
+        value.triple = 17'(3 * div_mult(5'(entry)));
+        value.five = 17'(5 * div_mult(5'(entry)));
+        value.seven = 17'(7 * div_mult(5'(entry)));
+        value.negated = 33'(-33'(div_mult(5'(entry))));
       end
     end
     return value;
   endfunction
 
-  // Stage 1 product m * div_mult with m recoded in radix 8 (digits -4..4), so the table lookup of
-  // div_mult and 3 div_mult runs beside the recoding. The rows are 33 bits wide, so the sum and carry
-  // words add to the product modulo 2^33 and no carry propagation is needed before the register.
+  // Stage 1 product m * div_mult with m recoded in radix 16 (digits -8..8, the top one -1..1), so
+  // every multiple is a table lookup beside the recoding. A negated row adds its 1 in the free low
+  // bits of the next row, and the top row takes the negated table instead. The rows are 33 bits
+  // wide, so the sum and carry words add to the product modulo 2^33 and no carry propagation is
+  // needed before the register.
   function automatic carry_save_t field_product(input logic signed [12:0] value,
-                                                input logic [14:0]        single,
-                                                input logic [16:0]        triple);
-    logic [15:0]       bits;
-    logic signed [3:0] digit;
-    logic [2:0]        size;
-    logic [4:0][32:0]  row;
-    logic [32:0]       correction;
+                                                input multiples_t         multiples);
+    logic [16:0]       bits;
+    logic signed [4:0] digit;
+    logic [3:0]        size;
+    logic [3:0][32:0]  row;
+    logic [2:0]        negative;
     carry_save_t       first;
     carry_save_t       second;
-    carry_save_t       third;
-    bits = {value[12], value[12], value, 1'b0};
-    correction = '0;
-    for (int index = 0; index < 5; index++) begin
-      digit = (bits[3 * index + 1] ? 4'sd1 : 4'sd0)
-            + (bits[3 * index] ? 4'sd1 : 4'sd0)
-            + (bits[3 * index + 2] ? 4'sd2 : 4'sd0)
-            - (bits[3 * index + 3] ? 4'sd4 : 4'sd0);
-      size = digit[3] ? 3'(-digit) : 3'(digit);
+    bits = {value[12], value[12], value[12], value, 1'b0};
+    for (int index = 0; index < 3; index++) begin
+      digit = (bits[4 * index + 1] ? 5'sd1 : 5'sd0)
+            + (bits[4 * index] ? 5'sd1 : 5'sd0)
+            + (bits[4 * index + 2] ? 5'sd2 : 5'sd0)
+            + (bits[4 * index + 3] ? 5'sd4 : 5'sd0)
+            - (bits[4 * index + 4] ? 5'sd8 : 5'sd0);
+      size = digit[4] ? 4'(-digit) : 4'(digit);
       case (size)
-        3'd1:    row[index] = 33'(single);
-        3'd2:    row[index] = 33'(single) << 1;
-        3'd3:    row[index] = 33'(triple);
-        3'd4:    row[index] = 33'(single) << 2;
+        4'd1:    row[index] = 33'(multiples.single);
+        4'd2:    row[index] = 33'(multiples.single) << 1;
+        4'd3:    row[index] = 33'(multiples.triple);
+        4'd4:    row[index] = 33'(multiples.single) << 2;
+        4'd5:    row[index] = 33'(multiples.five);
+        4'd6:    row[index] = 33'(multiples.triple) << 1;
+        4'd7:    row[index] = 33'(multiples.seven);
+        4'd8:    row[index] = 33'(multiples.single) << 3;
         default: row[index] = '0;
       endcase
-      if (digit[3]) begin
+      negative[index] = digit[4];
+      if (digit[4]) begin
         row[index] = ~row[index];
-        correction[3 * index] = 1'b1;
       end
     end
-    first = compress(row[0], row[1] << 3, row[2] << 6);
-    second = compress(row[3] << 9, row[4] << 12, correction);
-    third = compress(first.sum, first.carry, second.sum);
-    return compress(third.sum, third.carry, second.carry);
+    row[3] = '0;
+    if (value[11] && !value[12]) begin
+      row[3] = 33'(multiples.single);
+    end else if (value[12] && !value[11]) begin
+      row[3] = multiples.negated;
+    end
+    row[1] = row[1] << 4;
+    row[2] = row[2] << 8;
+    row[3] = row[3] << 12;
+    row[1][0] = negative[0];
+    row[2][4] = negative[1];
+    row[3][8] = negative[2];
+    first = compress(row[0], row[1], row[2]);
+    second = compress(first.sum, first.carry, row[3]);
+    return second;
   endfunction
 
   // Block sums of the stage 1 words. Carries between the 9-bit blocks are kept aside as bits 9, 18
@@ -290,8 +318,8 @@ module tscale
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage1
     always_ff @(posedge clk) begin
-      stage1_row[slot] <= field_product(tread_entry[slot][12:0], div_mult(tread_entry[slot][30:26]), triple_div_mult(tread_entry[slot][30:26]));
-      stage1_col[slot] <= field_product(tread_entry[slot][25:13], div_mult(tread_entry[slot][30:26]), triple_div_mult(tread_entry[slot][30:26]));
+      stage1_row[slot] <= field_product(tread_entry[slot][12:0], div_mult_multiples(tread_entry[slot][30:26]));
+      stage1_col[slot] <= field_product(tread_entry[slot][25:13], div_mult_multiples(tread_entry[slot][30:26]));
       stage1_row_negative[slot] <= tread_entry[slot][12] && tread_entry[slot][30:26] != 5'd0;
       stage1_col_negative[slot] <= tread_entry[slot][25] && tread_entry[slot][30:26] != 5'd0;
     end
@@ -381,8 +409,14 @@ module tscale
       logic signed [18:0] row_projection;
       logic signed [18:0] col_projection;
 
-      assign row_projection = stage2_row[slot][reference].sum + stage2_row[slot][reference].carry + 19'(stage2_row[slot][reference].low_carry);
-      assign col_projection = stage2_col[slot][reference].sum + stage2_col[slot][reference].carry + 19'(stage2_col[slot][reference].low_carry);
+      logic [19:0]        row_total;
+      logic [19:0]        col_total;
+
+      // The carry from the low bits enters as the carry in of one adder
+      assign row_total = {stage2_row[slot][reference].sum, 1'b1} + {stage2_row[slot][reference].carry, stage2_row[slot][reference].low_carry};
+      assign col_total = {stage2_col[slot][reference].sum, 1'b1} + {stage2_col[slot][reference].carry, stage2_col[slot][reference].low_carry};
+      assign row_projection = row_total[19:1];
+      assign col_projection = col_total[19:1];
 
       always_ff @(posedge clk) begin
         tp_mv[slot][reference].row <= lower_precision(row_projection, force_integer, allow_high_precision);
