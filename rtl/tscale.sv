@@ -152,8 +152,8 @@ module tscale
     return second;
   endfunction
 
-  // Block sums of the stage 1 words. Carries between the 9-bit blocks are kept aside as bits 9, 18
-  // and 27 of a sparse word, and the carry out of bit 32 is dropped.
+  // Block sums of the stage 1 words. Carries between the blocks (8, 9, 9 and 7 bits) are kept aside
+  // for bits 8, 17 and 26 of a sparse word, and the carry out of bit 32 is dropped.
   typedef struct packed {
     logic [32:0] blocks;
     logic [2:0]  carries;
@@ -161,16 +161,16 @@ module tscale
 
   function automatic block_sum_t add_blocks(input carry_save_t words);
     block_sum_t  result;
-    logic [9:0]  low;
+    logic [8:0]  low;
     logic [9:0]  middle;
     logic [9:0]  high;
-    logic [5:0]  top;
-    low = 10'(words.sum[8:0]) + 10'(words.carry[8:0]);
-    middle = 10'(words.sum[17:9]) + 10'(words.carry[17:9]);
-    high = 10'(words.sum[26:18]) + 10'(words.carry[26:18]);
-    top = words.sum[32:27] + words.carry[32:27];
-    result.blocks = {top, high[8:0], middle[8:0], low[8:0]};
-    result.carries = {high[9], middle[9], low[9]};
+    logic [6:0]  top;
+    low = 9'(words.sum[7:0]) + 9'(words.carry[7:0]);
+    middle = 10'(words.sum[16:8]) + 10'(words.carry[16:8]);
+    high = 10'(words.sum[25:17]) + 10'(words.carry[25:17]);
+    top = words.sum[32:26] + words.carry[32:26];
+    result.blocks = {top, high[8:0], middle[8:0], low[7:0]};
+    result.carries = {high[9], middle[9], low[8]};
     return result;
   endfunction
 
@@ -197,10 +197,12 @@ module tscale
     return {distance[5], negative, size};
   endfunction
 
-  // Constant row of a distance: 8191 for rounding, 1 at digit k for each negated row, and -2^n for
-  // each negated carry bit at n, which enters the sparse row inverted. The negated digits sum to
-  // the negative part of the distance, which meets every block carry once.
-  function automatic logic [32:0] distance_constant(input distance_digits_t digits);
+  // Constant row of a distance: 8191 for rounding, 1 at digit k for each negated row, -2^n for each
+  // negated carry bit at n, which enters the sparse row inverted, and the part of the lowering addend
+  // (3 for integer MVs) that does not depend on the sign. The negated digits sum to the negative part
+  // of the distance, which meets every block carry once.
+  function automatic logic [32:0] distance_constant(input distance_digits_t digits,
+                                                    input logic             force_integer);
     logic [2:0]      negative;
     logic [2:0][1:0] size;
     logic [5:0]      negative_part;
@@ -211,38 +213,47 @@ module tscale
                   + (6'({2{negative[1]}} & size[1]) << 2)
                   + (6'({2{negative[2]}} & size[2]) << 4);
     row_ones = {negative[2], 1'b0, negative[1], 1'b0, negative[0]};
-    return 33'd8191 + 33'(row_ones) - 33'(negative_part) * 33'h008040200;
+    return 33'd8191 + 33'(row_ones) + (force_integer ? 33'd49152 : 33'd0) - 33'(negative_part) * 33'h004020100;
   endfunction
 
   // Stage 2 product from three rows of 0, P or 2P, a sparse row for the block carries and the
   // constant row. Half away from zero at 2^14 means a negative product rounds with 8191 instead of
-  // 8192, so the missing 1 enters bit 0 of the sparse row for a positive product. The register keeps
-  // bits 14 and up as two words and the carry out of the bits below.
+  // 8192, so the missing 1 enters bit 0 of the sparse row for a positive product, and a negative
+  // product adds the sign-dependent 1 of the lowering addend at bit 14. A product that rounds to 0
+  // lowers to 0 with either addend, so the sign of the exact product serves. The register keeps bits
+  // 14 and up as two words, the carry out of bits 0 to 6, and generate and propagate of bits 7 to 13.
   typedef struct packed {
     logic [18:0] sum;
     logic [18:0] carry;
+    logic        low_generate;
+    logic        low_propagate;
     logic        low_carry;
   } projection_words_t;
 
   function automatic projection_words_t project(input block_sum_t       product,
                                                 input logic             product_negative,
                                                 input distance_digits_t digits,
-                                                input logic [32:0]      constant);
+                                                input logic [32:0]      constant,
+                                                input logic             signed_addend);
     logic [2:0][32:0]  row;
     logic [32:0]       sparse;
     carry_save_t       first;
     carry_save_t       second;
     carry_save_t       third;
-    logic [14:0]       low;
+    logic [7:0]        low;
+    logic [7:0]        middle;
     logic [2:0]        negative;
     logic [2:0][1:0]   size;
     logic [2:0]        carries;
+    logic              result_negative;
     projection_words_t result;
     negative = digits.negative;
     size = digits.size;
     carries = product.carries;
+    result_negative = product_negative ^ digits.sign;
     sparse = '0;
-    sparse[0] = !(product_negative ^ digits.sign);
+    sparse[0] = !result_negative;
+    sparse[14] = result_negative && signed_addend;
     for (int index = 0; index < 3; index++) begin
       case (size[index])
         2'd1:    row[index] = product.blocks;
@@ -253,55 +264,54 @@ module tscale
         row[index] = ~row[index];
       end
       for (int block = 0; block < 3; block++) begin
-        sparse[9 * block + 9 + 2 * index] = size[index] == 2'd1 && (carries[block] ^ negative[index]);
-        sparse[9 * block + 10 + 2 * index] = size[index] == 2'd2 && (carries[block] ^ negative[index]);
+        sparse[9 * block + 8 + 2 * index] = size[index] == 2'd1 && (carries[block] ^ negative[index]);
+        sparse[9 * block + 9 + 2 * index] = size[index] == 2'd2 && (carries[block] ^ negative[index]);
       end
     end
     first = compress(row[0], row[1] << 2, row[2] << 4);
     second = compress(first.sum, first.carry, sparse);
     third = compress(second.sum, second.carry, constant);
-    low = 15'(third.sum[13:0]) + 15'(third.carry[13:0]);
+    low = 8'(third.sum[6:0]) + 8'(third.carry[6:0]);
+    middle = 8'(third.sum[13:7]) + 8'(third.carry[13:7]);
     result.sum = third.sum[32:14];
     result.carry = third.carry[32:14];
-    result.low_carry = low[14];
+    result.low_carry = low[7];
+    result.low_generate = middle[7];
+    result.low_propagate = (third.sum[13:7] ^ third.carry[13:7]) == 7'h7f;
     return result;
   endfunction
 
-  // Clamp to 16383, then lower: integer MVs round the magnitude to a multiple of 8 (4 rounds down),
-  // otherwise without high precision an odd value moves one toward zero. The lowering runs on the
-  // unclamped value while the range is checked, and a clamped value takes its lowered limit.
-  function automatic logic signed [15:0] lower_precision(input logic signed [18:0] projection,
-                                                         input logic              force_integer,
-                                                         input logic              allow_high_precision);
-    logic               negative;
+  // The sum already holds the lowering addend, so lowering only masks. Lowering keeps the order of
+  // values and takes +-16383 to the limits, so the lowered value is clamped to the limit instead.
+  function automatic logic signed [15:0] lower_precision(input logic [18:0] total,
+                                                         input logic        force_integer,
+                                                         input logic        allow_high_precision);
+    logic [18:0]        lowered;
     logic               above;
     logic               below;
-    logic signed [15:0] addend;
-    logic signed [15:0] mask;
     logic signed [15:0] limit;
-    logic signed [15:0] lowered;
-    negative = projection[18];
-    above = !negative && projection[17:14] != 4'b0000;
-    below = negative && (projection[17:14] != 4'b1111 || projection[13:0] == 14'd0);
-    addend = 16'sd0;
-    mask = -16'sd1;
+    lowered = total;
     limit = 16'sd16383;
     if (force_integer) begin
-      addend = negative ? 16'sd4 : 16'sd3;
-      mask = -16'sd8;
+      lowered[2:0] = 3'b000;
       limit = 16'sd16384;
     end else if (!allow_high_precision) begin
-      addend = 16'(negative);
-      mask = -16'sd2;
+      lowered[0] = 1'b0;
       limit = 16'sd16382;
     end
-    lowered = (projection[15:0] + addend) & mask;
-    if (above) begin
-      lowered = limit;
-    end else if (below) begin
-      lowered = -limit;
+    if (force_integer) begin
+      above = !lowered[18] && (lowered[17:15] != 3'b000 || (lowered[14] && lowered[13:3] != 11'd0));
+      below = lowered[18] && lowered[17:14] != 4'b1111;
+    end else begin
+      above = !lowered[18] && lowered[17:14] != 4'b0000;
+      below = lowered[18] && (lowered[17:14] != 4'b1111 || lowered[13:0] == 14'd0);
     end
-    return lowered;
+    if (above) begin
+      return limit;
+    end else if (below) begin
+      return -limit;
+    end
+    return lowered[15:0];
   endfunction
 
   // STAGE 1: ENTRY TIMES DIV_MULT
@@ -358,6 +368,8 @@ module tscale
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage2
     distance_digits_t [REFS-1:0] distance_digits;
     logic [REFS-1:0][32:0]       distance_constants;
+    logic                        force_integer;
+    logic                        signed_addend;   // integer MVs, or high precision off
     block_sum_t                  row_blocks;
     block_sum_t                  col_blocks;
 
@@ -365,10 +377,12 @@ module tscale
       for (int reference = 0; reference < REFS; reference++) begin
         distance_digits[reference] <= recode_distance(ref_distance[reference]);
       end
+      force_integer <= cfg.force_integer;
+      signed_addend <= cfg.force_integer || !cfg.allow_high_precision;
     end
 
     for (genvar reference = 0; reference < REFS; reference++) begin : g_constant
-      assign distance_constants[reference] = distance_constant(distance_digits[reference]);
+      assign distance_constants[reference] = distance_constant(distance_digits[reference], force_integer);
     end
 
     assign row_blocks = add_blocks(stage1_row[slot]);
@@ -376,8 +390,8 @@ module tscale
 
     always_ff @(posedge clk) begin
       for (int reference = 0; reference < REFS; reference++) begin
-        stage2_row[slot][reference] <= project(row_blocks, stage1_row_negative[slot], distance_digits[reference], distance_constants[reference]);
-        stage2_col[slot][reference] <= project(col_blocks, stage1_col_negative[slot], distance_digits[reference], distance_constants[reference]);
+        stage2_row[slot][reference] <= project(row_blocks, stage1_row_negative[slot], distance_digits[reference], distance_constants[reference], signed_addend);
+        stage2_col[slot][reference] <= project(col_blocks, stage1_col_negative[slot], distance_digits[reference], distance_constants[reference], signed_addend);
       end
     end
   end
@@ -406,21 +420,25 @@ module tscale
     end
 
     for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
-      logic signed [18:0] row_projection;
-      logic signed [18:0] col_projection;
+      projection_words_t row_words;
+      projection_words_t col_words;
+      logic              row_carry;
+      logic              col_carry;
+      logic [19:0]       row_total;
+      logic [19:0]       col_total;
 
-      logic [19:0]        row_total;
-      logic [19:0]        col_total;
+      assign row_words = stage2_row[slot][reference];
+      assign col_words = stage2_col[slot][reference];
+      assign row_carry = row_words.low_generate || (row_words.low_propagate && row_words.low_carry);
+      assign col_carry = col_words.low_generate || (col_words.low_propagate && col_words.low_carry);
 
       // The carry from the low bits enters as the carry in of one adder
-      assign row_total = {stage2_row[slot][reference].sum, 1'b1} + {stage2_row[slot][reference].carry, stage2_row[slot][reference].low_carry};
-      assign col_total = {stage2_col[slot][reference].sum, 1'b1} + {stage2_col[slot][reference].carry, stage2_col[slot][reference].low_carry};
-      assign row_projection = row_total[19:1];
-      assign col_projection = col_total[19:1];
+      assign row_total = {row_words.sum, 1'b1} + {row_words.carry, row_carry};
+      assign col_total = {col_words.sum, 1'b1} + {col_words.carry, col_carry};
 
       always_ff @(posedge clk) begin
-        tp_mv[slot][reference].row <= lower_precision(row_projection, force_integer, allow_high_precision);
-        tp_mv[slot][reference].col <= lower_precision(col_projection, force_integer, allow_high_precision);
+        tp_mv[slot][reference].row <= lower_precision(row_total[19:1], force_integer, allow_high_precision);
+        tp_mv[slot][reference].col <= lower_precision(col_total[19:1], force_integer, allow_high_precision);
       end
     end
   end
