@@ -47,6 +47,13 @@ set_input_delay {*}$core_side -min 0 $core_scan_inputs
 set_output_delay {*}$core_side -max 472 $core_scan_outputs
 set_output_delay {*}$core_side -min 0 $core_scan_outputs
 
+# With scan_en held at 0 an SDFH flop takes D (its function is SE ? SI : D), so a scan input's
+# path to the first SI of a chain cannot change any state, and a scan output only carries the
+# last flop of a chain, which is read in the shift mode alone. Both are timed there at 10 ns.
+set_false_path -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+  -to [all_registers]
+set_false_path -from [all_registers] -to $core_scan_outputs
+
 # APB, WEST
 set apb_side [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -61,6 +68,10 @@ set_input_delay {*}$apb_side -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_side -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[8]}]
+
+# With scan_en at 0 the pclk chain's input and output carry no functional data either.
+set_false_path -from [get_ports {scan_in[8]}] -to [all_registers]
+set_false_path -from [all_registers] -to [get_ports {scan_out[8]}]
 
 # RESETS
 # Both resets assert asynchronously. Their delay counts from the pin, and the bound below covers
