@@ -36,7 +36,9 @@ export SETUP_REPAIR ?= 1
 # Margins in ps, as the SDC. The SRAM's pins want about 50 ps of hold, which its own Liberty gives.
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
-export TNS_END_PERCENT = 100
+# Repair works on the worst endpoint until the RTL is closer: with every one of 6,558 violating
+# endpoints (run r06) it managed about 65 moves a minute and had not finished after an hour.
+export TNS_END_PERCENT = 0
 export MAX_REPAIR_UTILIZATION = 70
 
 # ROUTING
