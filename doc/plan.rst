@@ -345,7 +345,7 @@ The floorplan check traces the nine chains in the placed database. The flush (``
 Budgets
 -------
 
-The link ports get 330 ps inside the block, so their external delay is 943 - 330 = 613 ps, counted from the mean clock arrival at the registers. APB ports get 4 ns inside, so 6 ns outside. Other ports get half their clock's period outside. Every link and APB port is registered next to its pin. Drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF.
+The link ports get 330 ps inside the block, so their external delay is 943 - 330 = 613 ps, counted from the mean clock arrival at the registers. APB ports get 4 ns inside, so 6 ns outside. Other ports get half their clock's period outside. In the functional mode the scan inputs and outputs carry nothing that is used (with ``scan_en`` at 0 every scan flop takes D), so their paths to and from the chains are false paths there and are timed in the shift mode. Every link and APB port is registered next to its pin. Drivers are ``BUFx2_ASAP7_75t_R`` and loads 5 fF.
 
 Clock insertion delay is at most 350 ps and skew at most 80 ps, over every clk register and SRAM clock pin at SS.
 
