@@ -111,6 +111,7 @@ report_clock_skew > $reports/4_1_clock_skew.txt
 repair_design
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(REPAIR_ITERATIONS) \
     -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose

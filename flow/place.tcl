@@ -21,6 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 # With ideal clocks, before the tree: sizing, Vt swaps and buffering on placed wires.
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(REPAIR_ITERATIONS) \
     -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
 }
 

@@ -39,6 +39,9 @@ export HOLD_MARGIN = 5
 # Repair works on the worst endpoint until the RTL is closer: with every one of 6,558 violating
 # endpoints (run r06) it managed about 65 moves a minute and had not finished after an hour.
 export TNS_END_PERCENT = 0
+# Past the first few hundred moves the gain falls off: in r06 the worst endpoint went from -629 to
+# -525 ps in 380 moves and only to -475 ps in the next 1,200.
+export REPAIR_ITERATIONS = 500
 export MAX_REPAIR_UTILIZATION = 70
 
 # ROUTING
