@@ -74,7 +74,7 @@ Every run checks each list bit for bit, the latency of every descriptor whose li
      - R8
      - descriptors before the commit costed with the old configuration and after it with the new one, ``apb_pslverr`` and unchanged read-back for held writes during the commit, ``STATUS`` pending, ``apb_pslverr`` for read-only and unmapped addresses
    * - ``review``
-     - The directed cases of the design review, eight cases for the extra search, the stack weights and the reads at the frame and tile edges, and one for the swap (154 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D8. They are listed below.
+     - The directed cases of the design review, ten cases for the extra search, the stack weights and the reads at the frame and tile edges, and one for the swap (170 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D10. They are listed below.
      - R1, R3 to R6, R12, I5.1 to I5.5
      - list comparison and latency of each directed descriptor
    * - ``sb64``
@@ -133,18 +133,26 @@ All directed cases are in ``review`` except C1, which is in ``reset_apb``.
      - A 32x32 block at row 12, column 20 and a 64x32 block at row 12, column 16, described seven times for each of LAST+BWDREF, LAST2+ALTREF2, LAST3+ALTREF and GOLDEN+BWDREF (28 descriptors). Each time three or four cells of row -1, column -1 or row -3 carry one MV pair with weights 4+4+4+4, 8+4+4, 8+8+8+8 or 16+8+8. These are the only groups whose weight sum needs a carry, and the sum (16 or 32) must keep its entry ahead of a rival of weight 4 in the same section.
    * - D8
      - Blocks in rows 0 to 2 of a tile's first superblock row, while the above window still holds the previous tile's inter records, and blocks in columns 0 to 2 of the second superblock row, while the left window holds the inter records of the superblock before (19 descriptors). Rows -1, -3 and -5 above the frame and columns -1, -3 and -5 left of the tile must add nothing.
+   * - D9
+     - Eight 64x64 blocks in rows 8 and 16 of a 32-column tile with temporal MVs off. Row -1 of the first block holds a LAST+LAST2 cell at index 0, that of the last one at index 7. The walk reaches it over intra cells of widths 4, 2 and 1, and below index 7 a compound cell follows it (LAST+LAST3, LAST+GOLDEN, LAST3+ALTREF2 or GOLDEN+ALTREF). Every other neighbor is intra, so most references start the extra search with an empty stack and end it with both MVs of the LAST+LAST2 cell. A capture that loses the LAST2 MV takes the next cell's MV instead.
+   * - D10
+     - The same for column -1, in a second pass over the tile, with intra cells of heights 4, 2 and 1. Three of the eight blocks lie in the first superblock row, where row -1 is above the frame. LAST2 has sign bias 0 and ALTREF 1, so a capture that decodes code 20 as LAST+ALTREF negates the second MV in every list of the block.
    * - C1
      - The first commit after ``presetn``, waited for by polling ``STATUS``. Every read that shows it pending must show ``STATUS[3]`` low, also in the pclk cycles after the core has acknowledged.
 
 D6 was seen to fail on a copy of the stack that ORs the held temporal weight into the spatial group weight, and D7 on copies whose group adder loses the carry that makes a sum of 16 or of 32. The bench passed on all three copies before D6 and D7 were added. D8 was seen to fail on a copy whose row groups take rows above the frame, which ``edges`` and ``reset_core`` also catch.
 
+D9 was seen to fail on a copy whose capture of row -1, index 6, holds bit 1 of the decoded second reference at 0 in its validity test, so LAST2 counts as no reference. D10 was seen to fail on a copy that compares a bit-inverted code with 20 in column -1, index 6, which decodes code 20 as LAST+ALTREF. Both faults had survived the mutant run before D9 and D10 were added. A copy of the model with the same two faults moved to each index from 0 to 7 changes six or seven lists of one D9 or D10 block every time. Only index 6 was run on the RTL.
+
+Column -1 cells of codes 21 and 22 that the extra search decodes as LAST+LAST2 would still go unseen, because every run gives LAST2, LAST3 and GOLDEN sign bias 0.
+
 Surviving mutants
 -----------------
 
-``signoff run --only coverage,mutants`` catches 28 of the 30 mutants drawn over all modules (three more are proved equivalent) and all 20 in control logic. The two survivors change logic that no legal input reaches, so no case can catch them:
+``signoff run --only coverage,mutants`` catches 28 of the 30 mutants drawn over all modules (two more are proved equivalent) and all 20 in control logic. The two mutants of the extra search capture that D9 and D10 were written for are caught in ``review``. The two survivors change logic that no legal input reaches, so no case can catch them:
 
 - The ``column_inside`` term of a row group's inside test in ``rtl/scan.sv``, stuck at 1. A row group visits only the columns ``x`` to ``x + w - 1`` of its block, and a legal block lies inside the tile, so the term is always 1.
-- A carry of the group-weight adder in ``rtl/stack.sv``, stuck at 0 in LAST2's stack, in the sum of the group headed by slot 2. That sum has at most two slot weights, and every slot weight is a power of two (4, 8, 16 or 32), so the two are either equal, when the carry-save stage already forms the sum, or share no bit. Its final adder never carries. Only the sum headed by slot 0 carries, in the four kinds of group that D7 sends.
+- A carry of the group-weight adder in ``rtl/stack.sv``, stuck at 0 in LAST2's stack, in the sum of the group headed by slot 2. That sum has at most two slot weights, and every slot weight is a power of two (4, 8, 16 or 32), so the two are either equal, when the carry-save stage already forms the sum, or share no bit. Its final adder never carries. Only the sum headed by slot 0 carries, in the four kinds of group that D7 sends. The prover shows this mutant equivalent in some runs and does not finish in others, so it is listed either as equivalent or as a survivor.
 
 Open points
 -----------

@@ -1129,6 +1129,53 @@ def review():
             t.describe(*block)
 
     tile.run(dispatch({(0, 0): frame_top, (0, 8): frame_top, (0, 16): frame_top, (8, 0): left_edge}), count=4)
+
+    # EXTRA SEARCH OVER LAST+LAST2 CELLS
+    # Each 64x64 block finds a LAST+LAST2 cell (code 20) at index k of row -1 or column -1, after
+    # intra cells whose sizes step the walk exactly onto k. References with empty stacks take both
+    # of its MVs and stop there, so a lost or wrongly negated second MV shows in their lists.
+    config = random_config(rng, tile_cols=32, tile_col_start=32, frame_cols=64, frame_rows=24,
+                           use_temporal=False, rate=config.rate)
+    load_config(case, config)
+    next_pairs = [(LAST, LAST3), (LAST, GOLDEN), (LAST3, ALTREF2), (GOLDEN, ALTREF)]
+
+    def cell_at(across, y, x, position):
+        return (y, x + position) if across else (y + position, x)
+
+    def walk_to(t, index, across, y, x):
+        position = 0
+        for size in (4, 2, 1):
+            if index & size:
+                t.write(*cell_at(across, y, x, position), intra(size, 1) if across else intra(1, size))
+                position += size
+        t.write(*cell_at(across, y, x, index), pair(LAST, LAST2, t.fresh_mv(), t.fresh_mv()))
+        if index < 7:
+            first, second = next_pairs[index % 4]
+            t.write(*cell_at(across, y, x, index + 1), pair(first, second, t.fresh_mv(), t.fresh_mv()))
+
+    def sweep(label, across, blocks):
+        index_of = {block: index for index, block in enumerate(blocks)}
+        side = "row" if across else "column"
+
+        def code(t, y, x):
+            if (y, x) in index_of:
+                case.label(f"{label} 64x64, LAST+LAST2 at index {index_of[(y, x)]} of {side} -1")
+                t.describe(y, x, 8, 8)
+            t.write(y, x, intra(8, 8))
+
+            # row 7 serves the block below, column 7 the block to the right
+            if across and (y + 8, x) in index_of:
+                walk_to(t, index_of[(y + 8, x)], True, y + 7, x)
+            if not across and (y, x + 8) in index_of:
+                walk_to(t, index_of[(y, x + 8)], False, y, x + 7)
+
+        return code
+
+    # A superblock's corner cell ends both its row 7 and its column 7, so each sweep has its own tile.
+    tile = Tile(case, rng, config, distinct=True)
+    tile.run(sweep("D9", True, [(8 * r, 8 * c) for r in (1, 2) for c in range(4)]))
+    tile = Tile(case, rng, config, distinct=True)
+    tile.run(sweep("D10", False, [(8 * r, 8 * c) for r in range(3) for c in (1, 2, 3)][:8]))
     return case
 
 
