@@ -66,3 +66,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - not reached
      - 40,472 before routing
      - ``r05_routing_trial.rst``
+   * - r06
+     - f5d8cdd, settings of 70cfa4b (branch run-r06)
+     - detailed placement (tree running)
+     - -0.526 (ideal clocks, 500 repair moves)
+     - -1,108
+     - -
+     - -
+     - -
+     - 37,027, 52% utilization, die 135.8 x 536.5 um
+     - ``r06_placement.rst``

@@ -4,59 +4,71 @@ mvref is the reference motion-vector candidate evaluator of an AV1 encoder, hard
 
 ![Placement r03: SRAM band at the top, logic below](doc/layout_small.png)
 
-The picture is the placement of run r03: the four SRAMs in the band below the north edge, the logic in a 137 x 542 um outline.
+The picture is the placement of run r03: the four SRAMs in the band below the north edge, the logic in a tall outline about 137 x 542 um.
 
-The specification is `doc/plan.rst` (function, architecture, memories, clocks, budgets, floorplan) with `doc/interface.rst` (ports, beats, registers, commit, resets, ordering). `doc/design_review.rst` keeps the review table and `doc/testplan.rst` the bench runs.
+The specification is `doc/plan.rst` (function, architecture, memories, clocks, budgets, floorplan, clock tree) with `doc/interface.rst` (ports, beats, registers, commit, resets, ordering). `doc/design_review.rst` keeps the review table and `doc/testplan.rst` the bench runs.
 
 ## Status
 
-Each figure names its run; `runs/runs.rst` gives each run's commit (r03 is the commit that added its record). The design is **not signed off**: no whole `signoff run` has been made, because the flow stops at placement.
+The design is **not signed off**. No routed database exists yet, so no whole `signoff run` has been made: detailed routing of the 285,000 placed cells ran out of the machine's 47 GB at 10 threads (run r05). Figures below name their run; `runs/runs.rst` gives each run's commit. The bench, coverage and mutant figures come from the RTL of commit 4a6ed57 with the cases of commit 407d7b5 (the RTL has not changed since), the layout figures from the runs named.
+
+RTL freeze is **not** declared: placed timing is still far from the clock, and the next RTL changes are listed under Open.
 
 Closed:
-- Specification, interface note, review table (R1 to R13, the second review's I5.1 to I5.6) and test plan.
-- Reference model and the nine generated bench cases; full-size RTL of every unit (LANES = 4).
-- `make test` (`signoff run --only lock,design,bench,coverage,mutants`) passes: the bench in all nine runs, coverage 98.4% of lines and 94.9% of branches, mutants 28 of 30 (the two survivors are equivalent, see `doc/testplan.rst`) and 20 of 20 in control logic.
-- Throughput and latency goals in the bench, pin sides and matched order, macro placement and orientation, aspect ratio.
-- `signoff run --early` passes on the placed database (constraints, exceptions, taps).
+- Specification, interface note, review table (R1 to R13, I5.1 to I5.6) and test plan.
+- Reference model and the nine generated bench runs, with directed cases D1 to D10; full-size RTL of every unit (LANES = 4).
+- `make test` (`signoff run --only lock,design,bench,coverage,mutants`) passes: the bench in all nine runs, coverage 98.4% of lines and 94.9% of branches, mutants 28 of 30 with two more proved equivalent (the survivors are reasoned unreachable in `doc/testplan.rst`), control mutants 20 of 20.
+- Throughput and latency goals in the bench, pin sides and matched order, macro placement and orientation, aspect ratio, utilization (52% placed in r06).
+- Scan: eight clk chains of 3,551 or 3,552 flops and one pclk chain of 736, stitched by location after global placement (r06); the chain checks of `scripts/check_floorplan.py` pass, and the flush simulation (`make scan-flush`) passed on a stitched placement netlist of the earlier RTL.
+- Crossings: `signoff run --only crossings` passes on the placed netlist of r03, with every crossing listed in `signoff/mvref.toml`.
+- The four-state reset simulation (`make reset-x`, Icarus) passes for both resets together and each alone; it was seen to fail on a copy of `link_out` without its valid's reset.
+- `signoff run --early` passes on the placed database of r06 (constraints, exceptions, taps).
+- Global routing of the r03 tree ends with no overflow once the scan enable is buffered (r05).
 
 Open (each stands in `signoff/pending` with its figure):
-- Size: 236,996 synthesized cells against the 150,000 that the size check allows (run r01). The RTL must shrink.
-- Timing: placed WNS at SS is -0.706 ns against the -0.047 ns allowed for the trial (run r03). The stack merge and the candidate broadcast are the worst paths.
-- No clock tree, routing, GDS, scan chains, four-state reset simulation, Liberty views or abutment check yet, so every layout and sign-off check after placement is open.
-- `sort.sv` and `stack.sv` use constructs that Icarus does not compile, which blocks the four-state reset simulation.
+- Size: 229,985 synthesized cells (r07 synthesis) against the 150,000 that the size check allows. The temporal projection (61,000), the seven stacks (47,000) and the context (44,000) are most of it. The size is also what keeps detailed routing out of reach.
+- Timing: placed WNS at SS is -0.526 ns after 500 repair moves (r06) against the -0.047 ns of the trial target. Worst units before repair: the lanes' inputs from the sort (-629 ps), the stacks from the scan phase (-524 ps), the projection (-343 ps, reworked since, r07), the scan (-245 ps), the extra search (-217 ps) and the reset-gated handshakes at the pins (-193 ps).
+- Clock tree: our own report gives 401 ps of insertion delay and 83 ps of skew at SS on the r03 placement (r04), against 350 ps and 80 ps.
+- Routing, GDS, extraction, the whole sign-off in both modes, the Liberty views and the abutment check: not reached.
+- CI runs the flow through global placement, which takes about an hour with a 230,000-cell synthesis, against the 20-minute aim.
+
+Tried and not taken: an extra pipeline stage in the costing path (latency 23) gave the sort's outputs to the lanes a wide margin, but by our own reasoning an output stall in the cycle before a descriptor's handshake could then drop lists and push that descriptor's latency past 24 cycles. It stays on a branch until the admission rule is fixed.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.943 ns at SS, hold at SS and FF | setup WNS -0.706 ns placed, ideal clocks; hold not run | r03 |
-| throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, f24027e |
-| latency | at most 24 cycles | 22 in the workload, 23 at worst over all runs | bench, f24027e |
-| cells | about 50,000 (size check: 150,000) | 236,996 synthesized | r01, 5a80c08 |
-| utilization | 52% | 52% placed | r03 |
-| outline | about 4 times taller than wide | 137.1 x 541.6 um (3.95) | r03 |
-| pins | links north and south in matched order, APB and scan west | met (floorplan check) | r03 |
-| budgets | 330 ps north and south, APB 4 ns | SDC holds them (early sign-off passes); placed slack -130 ps at `out_valid` | r02, 7c41952 |
-| skew, insertion delay | 80 ps, 350 ps | no clock tree yet | |
-| layers | M1 to M7 signal | set in the flow; not routed | |
+| clock | 0.943 ns at SS, hold at SS and FF | setup WNS -0.526 ns placed, ideal clocks; hold +0.004 ns at FF after the tree (placement estimate) | r06; r04 |
+| throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, 407d7b5 |
+| latency | at most 24 cycles | 22 in the workload, 23 at worst over all runs | bench, 407d7b5 |
+| cells | about 50,000 (size check: 150,000) | 229,985 synthesized | r07 synthesis |
+| utilization | 52% | 52% placed | r06 |
+| outline | about 4 times taller than wide | 135.8 x 536.5 um (3.95) | r06 |
+| pins | links north and south in matched order, APB and scan west | met (floorplan check) | r06 |
+| budgets | 330 ps north and south, APB 4 ns | SDC holds them (early sign-off passes); placed slack -193 ps at the reset-gated handshakes | r06 |
+| skew, insertion delay | 80 ps, 350 ps | 83 ps, 401 ps (own script) | r04 |
+| layers | M1 to M7 signal | set in the flow; global route uses M2 to M7 | r05 |
 | IR drop | 2% per rail | not run | |
-| SLVT share | at most 32% of cells | 19.9% of placed cells (flow report, no own check yet) | r03 |
-| Liberty models | within 10 ps of the routed macro | not built | |
+| SLVT share | at most 32% of cells | 30.4% of the synthesized cells (own script); not measured after repair | r07 synthesis |
+| Liberty models | within 10 ps of the routed macro | not built (`make views` exists) | |
 
 ## Required tools
 
-- `signoff` (the project's sign-off command, installed on the machine), which judges the bench, coverage, mutants and, later, the layout. Only `SIGNOFF PASS` is signed off.
-- Verilator, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Python 3 with pytest.
+- `signoff` (the project's sign-off command, installed on the machine), which judges the bench, coverage, mutants, constraints and, once a routed database exists, the layout. Only `SIGNOFF PASS` is signed off.
+- Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout for the GDS, Python 3 with pytest.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make test` | the test command: `signoff run signoff/mvref.toml --only lock,design,bench,coverage,mutants` |
-| `make model` | the reference model's own tests |
-| `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
-| `make synth`, `floorplan`, `pins`, `pdn`, `scan`, `gpl`, `place` | the flow stages, each saving its database in `build/mvref/` |
-| `make ci-flow`, `make early` | the flow through global placement with the floorplan check, and `signoff run --early` on it |
+| `make model`, `make cases` | the reference model's own tests; regenerates `tests/cases/` from `model/gen_cases.py` |
+| `make synth` ... `make gds` | the flow stages (synth, floorplan, pins, pdn, scan, gpl, place, cts, shift-hold, grt, route, eco, finish, gds), each saving its database in `build/mvref/` |
+| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and the own checks |
+| `make own-checks` | clock insertion and skew, SLVT share, four-state reset simulation, scan flush |
+| `make ci-flow`, `make early` | the flow through global placement with the floorplan and chain checks, and `signoff run --early` on it |
+| `make run-STAGE` | one stage's script on the databases as they stand |
 | `bash .ci/run` | everything CI runs |
 
-`build/` may be a link to a cache folder. Stages rebuild when the content of their inputs changes.
+`build/` may be a link to a cache folder. Stages rebuild when the content of their inputs or settings changes.
