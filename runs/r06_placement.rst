@@ -1,7 +1,7 @@
 r06: placement of the restructured stack, scan and sort, with scan chains
 =========================================================================
 
-RTL of commit f5d8cdd: the stack merge fed by per-reference candidate registers in each stack, the sort's rank step through one-hot select registers, the lanes' lambda product in partial-sum rows (first round of the RTL timing work). The flow is that commit's with the scan chains stitched after global placement, the scan enable's tree built in the placement stage, and setup repair with ideal clocks on the worst endpoint, 500 moves at most (branch ``run-r06``, commit b9ca30d's settings on f5d8cdd).
+RTL of commit f5d8cdd: the stack merge fed by per-reference candidate registers in each stack, the sort's rank step through one-hot select registers, the lanes' lambda product in partial-sum rows (first round of the RTL timing work). The flow is that commit's with the scan chains stitched after global placement, the scan enable's tree built in the placement stage, and setup repair with ideal clocks on the worst endpoint, 500 moves at most (the flow of f5d8cdd with the later flow commits d34b3a2, 849206f, 5e3b15b, cbf51ea and 70cfa4b applied on top; the SDC is still f5d8cdd's).
 
 Synthesis and chains
 --------------------

@@ -67,7 +67,7 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - 40,472 before routing
      - ``r05_routing_trial.rst``
    * - r06
-     - f5d8cdd, settings of 70cfa4b (branch run-r06)
+     - f5d8cdd with the flow commits d34b3a2 to 70cfa4b
      - detailed placement (tree running)
      - -0.526 (ideal clocks, 500 repair moves)
      - -1,108
