@@ -151,3 +151,36 @@ Found while planning
      - The descriptor tag of the first plan has no place in the 384-bit list.
      - Dropped; lists leave in descriptor order.
      - interface note
+
+Found in implementation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - shown by
+   * - M1
+     - serious
+     - Both modes hold ``scan_en`` by case analysis, so repair takes its 28,426-pin net for a constant and never buffers it, and global routing cannot clear its overflow.
+     - The placement stage lifts the case analysis while it repairs (2,253 buffers).
+     - run r05
+   * - M2
+     - serious
+     - The registers behind one clock gate spread over up to 250 um, so the tree builder hangs a full tree under every gate and delays the free registers to match (505 ps of insertion).
+     - Every gate is cloned per 20 registers by location, and only the clock pins' nets get a tree (401 ps).
+     - runs r04, ``make clock-report``; the limit is still missed
+   * - M3
+     - serious
+     - With one more costing stage (latency 23), an ``out_ready`` low only in the cycle before a descriptor's handshake would drop the list landing in cycle 0 with up to three in flight, and that descriptor's first list could take about 29 cycles.
+     - Not taken: the stage stays off the main line until the admission rule prevents the drop. Found by reasoning, not simulated.
+     - none yet
+   * - M4
+     - serious
+     - At 285,000 placed cells, detailed routing with 10 threads needs more than the machine's 47 GB.
+     - None yet; the size must come down (see Size in the plan).
+     - run r05
