@@ -276,7 +276,7 @@ Size
 
 The first synthesis of the full RTL (run record r01, commit 5a80c08) gave 236,996 cells and 32,059 um2, of which 2,752 um2 are the four SRAMs, with 27,076 flip-flops. The projection (53,000 cells), the seven stacks (50,500), the context (44,000) and the sort with its buffer (46,700) make most of it. We therefore correct the planned size from about 50,000 to about 237,000 cells. That is above the 150,000 cells that the size check allows against the specification's ceiling, so the size is open until the RTL is made smaller. LANES is 4, the least the specification accepts, because each lane adds about 5,000 cells. The RTL supports only LANES = 4 so far: the sort unit's lane ports are four wide.
 
-At 52% utilization and a height four times the width, the outline becomes 129.8 x 512.7 um instead of the planned 80 x 320 um.
+The timing rework changed the count. The synthesis of run r07 (RTL 4a6ed57) gave 229,985 cells and 32,622 um2: the projection grew to 61,200 cells for its carry-save stages, the stacks fell to 47,300, the context stays at 43,700, and the sort with its buffer, extra search and distinct lists fell to 38,600. With the scan flops and 12% for placement growth, the outline at 52% utilization and four times taller than wide is 138.7 x 548.1 um instead of the planned 80 x 320 um.
 
 Clocks, resets and modes
 ------------------------
