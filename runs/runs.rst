@@ -76,3 +76,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - -
      - 37,027, 52% utilization, die 135.8 x 536.5 um
      - ``r06_placement.rst``
+   * - r07
+     - 4a6ed57 with the repair settings of cbf51ea and 70cfa4b
+     - detailed placement
+     - -0.557 (ideal clocks, 500 repair moves)
+     - -911
+     - -
+     - -
+     - -
+     - 37,344, 50% utilization, die 138.7 x 548.1 um
+     - ``r07_placement.rst``

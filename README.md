@@ -2,9 +2,9 @@
 
 mvref is the reference motion-vector candidate evaluator of an AV1 encoder, hardened as one flat ASAP7 macro for 1.06 GHz (0.943 ns at SS). For each block descriptor it reads the block's spatial and temporal neighbors once, builds the candidate stacks of the seven single references (LAST to ALTREF) in parallel, sorts them, and costs every candidate in four lanes. It returns seven lists per descriptor, each eight MVs with their costs, one list every two cycles. The encoder places four copies, one per tile column.
 
-![Placement r03: SRAM band at the top, logic below](doc/layout_small.png)
+![Placement r07: SRAM band at the top, logic below](doc/layout_small.png)
 
-The picture is the placement of run r03: the four SRAMs in the band below the north edge, the logic in a tall outline about 137 x 542 um.
+The picture is the placement of run r07: the four SRAMs in the band below the north edge, the logic in a tall outline of 138.7 x 548.1 um.
 
 The specification is `doc/plan.rst` (function, architecture, memories, clocks, budgets, floorplan, clock tree) with `doc/interface.rst` (ports, beats, registers, commit, resets, ordering). `doc/design_review.rst` keeps the review table and `doc/testplan.rst` the bench runs.
 
@@ -27,7 +27,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - Size: 229,985 synthesized cells (r07 synthesis) against the 150,000 that the size check allows. The temporal projection (61,000), the seven stacks (47,000) and the context (44,000) are most of it. The size is also what keeps detailed routing out of reach.
-- Timing: placed WNS at SS is -0.526 ns after 500 repair moves (r06) against the -0.047 ns of the trial target. Worst units before repair: the lanes' inputs from the sort (-629 ps), the stacks from the scan phase (-524 ps), the projection (-343 ps, reworked since, r07), the scan (-245 ps), the extra search (-217 ps) and the reset-gated handshakes at the pins (-193 ps).
+- Timing: placed WNS at SS is -0.526 ns after 500 repair moves (r06), and -0.557 ns with the reworked projection (r07), against the -0.047 ns of the trial target. Worst units before repair in r07: the lanes' inputs from the sort (-664 ps), the scan (-312 ps), the stacks from the scan phase (-270 ps), the reset-gated handshakes at the pins (-173 ps) and the sort (-148 ps). The projection is closed (-9 ps, from -343 ps in r06).
 - Clock tree: our own report gives 401 ps of insertion delay and 83 ps of skew at SS on the r03 placement (r04), against 350 ps and 80 ps.
 - Routing, GDS, extraction, the whole sign-off in both modes, the Liberty views and the abutment check: not reached.
 - CI runs the flow through global placement, which takes about an hour with a 230,000-cell synthesis, against the 20-minute aim.
@@ -38,12 +38,12 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.943 ns at SS, hold at SS and FF | setup WNS -0.526 ns placed, ideal clocks; hold +0.004 ns at FF after the tree (placement estimate) | r06; r04 |
+| clock | 0.943 ns at SS, hold at SS and FF | setup WNS -0.526 ns placed, ideal clocks (-0.557 ns in r07); hold +0.004 ns at FF after the tree (placement estimate) | r06, r07; r04 |
 | throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, 407d7b5 |
 | latency | at most 24 cycles | 22 in the workload, 23 at worst over all runs | bench, 407d7b5 |
 | cells | about 50,000 (size check: 150,000) | 229,985 synthesized | r07 synthesis |
-| utilization | 52% | 52% placed | r06 |
-| outline | about 4 times taller than wide | 135.8 x 536.5 um (3.95) | r06 |
+| utilization | 52% | 52% placed (50% in r07) | r06, r07 |
+| outline | about 4 times taller than wide | 138.7 x 548.1 um (3.95) | r07 |
 | pins | links north and south in matched order, APB and scan west | met (floorplan check) | r06 |
 | budgets | 330 ps north and south, APB 4 ns | SDC holds them (early sign-off passes); placed slack -193 ps at the reset-gated handshakes | r06 |
 | skew, insertion delay | 80 ps, 350 ps | 83 ps, 401 ps (own script) | r04 |
