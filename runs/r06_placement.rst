@@ -92,3 +92,19 @@ Repair on all 6,558 violating endpoints was stopped after 15 minutes at -483 ps.
      - 52%
 
 The trial's target (WNS no worse than -0.047 ns) is missed by far. The first round moved the worst path from the stacks to the lanes but left a dozen units at -200 to -600 ps, which repair cannot reach: they are logic depth and distance. The second round (tscale, run r07) and the costing stage that was tried and not taken (see the README) follow from this table.
+
+Tree stage
+----------
+
+The tree stage (gate clones, tree on the clock pins' nets only) then ran on this placement. After the tree, with propagated clocks, setup read -604 ps over 7,797 endpoints, and 500 repair moves took it to -561 ps. Hold repair found 4,129 endpoints, the worst at -97 ps on a stack register's SI pin, where the chain runs from a flop under one gate clone to a flop under another. The stage was stopped after 2,340 hold moves (2,808 buffers, worst still -71 ps, total -6.1 ns), to leave the machine to the CI check before landing, so this run has no tree database and no clock report.
+
+::
+
+    [INFO RSZ-0094] Found 7797 endpoints with setup violations.
+       0* | ... | -603.636 |  -382730.2 | -1430852.8 |   7797 | g_lane\[3\].u_cost_lane/candidate\[41\]
+     500* | ... | -560.690 |  -378283.5 | -1427251.1 |   7797 | g_lane\[1\].u_cost_lane/candidate\[43\]
+    [INFO RSZ-0046] Found 4129 endpoints with hold violations.
+        0 | ... | -97.242 | -29945.756 | g_stack[4].u_stack/entry_weight[31]$_DFF_P_/SI
+     2340 | ... | -71.113 |  -6119.609 | g_stack[4].u_stack/entry_weight[31]$_DFF_P_/SI
+
+The chains cost hold buffers wherever a link crosses between gate clones. Ordering each band by gate clone before location would keep most links under one clone.

@@ -68,10 +68,10 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - ``r05_routing_trial.rst``
    * - r06
      - f5d8cdd with the flow commits d34b3a2 to 70cfa4b
-     - detailed placement (tree running)
-     - -0.526 (ideal clocks, 500 repair moves)
-     - -1,108
-     - -
+     - detailed placement; tree stage stopped in hold repair
+     - -0.526 placed (ideal clocks, 500 repair moves); -0.561 after the tree
+     - -1,108 placed; -1,427 after the tree
+     - -0.071 at FF after 2,340 hold moves (stopped)
      - -
      - -
      - 37,027, 52% utilization, die 135.8 x 536.5 um
