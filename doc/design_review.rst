@@ -177,7 +177,7 @@ Found in implementation
    * - M3
      - serious
      - With one more costing stage (latency 23), an ``out_ready`` low only in the cycle before a descriptor's handshake would drop the list landing in cycle 0 with up to three in flight, and that descriptor's first list could take about 29 cycles.
-     - Not taken: the stage stays off the main line until the admission rule prevents the drop. Found by reasoning, not simulated.
+     - Not taken: the stage is not merged until the admission rule prevents the drop. Found by reasoning, not simulated.
      - none yet
    * - M4
      - serious

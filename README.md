@@ -32,7 +32,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Routing, GDS, extraction, the whole sign-off in both modes, the Liberty views and the abutment check: not reached.
 - CI runs the flow through global placement, which takes about an hour with a 230,000-cell synthesis, against the 20-minute aim.
 
-Tried and not taken: an extra pipeline stage in the costing path (latency 23) gave the sort's outputs to the lanes a wide margin, but by our own reasoning an output stall in the cycle before a descriptor's handshake could then drop lists and push that descriptor's latency past 24 cycles. It stays on a branch until the admission rule is fixed.
+Tried and not taken: an extra pipeline stage in the costing path (latency 23) gave the sort's outputs to the lanes a wide margin, but by our own reasoning an output stall in the cycle before a descriptor's handshake could then drop lists and push that descriptor's latency past 24 cycles. It was not merged: the admission rule must prevent that drop first (review row M3).
 
 ## Targets and results
 
