@@ -154,6 +154,33 @@ Surviving mutants
 - The ``column_inside`` term of a row group's inside test in ``rtl/scan.sv``, stuck at 1. A row group visits only the columns ``x`` to ``x + w - 1`` of its block, and a legal block lies inside the tile, so the term is always 1.
 - A carry of the group-weight adder in ``rtl/stack.sv``, stuck at 0 in LAST2's stack, in the sum of the group headed by slot 2. That sum has at most two slot weights, and every slot weight is a power of two (4, 8, 16 or 32), so the two are either equal, when the carry-save stage already forms the sum, or share no bit. Its final adder never carries. Only the sum headed by slot 0 carries, in the four kinds of group that D7 sends. The prover shows this mutant equivalent in some runs and does not finish in others, so it is listed either as equivalent or as a survivor.
 
+Own checks
+----------
+
+These scripts cover the targets that ``signoff`` does not measure. Each fails on a missing file, a tool error or an unread report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - checks
+     - seen to fail on
+   * - ``make reset-x``
+     - four-state simulation in Icarus (``tb/reset_x_tb.sv``): both resets together, ``rst_n`` alone and ``presetn`` alone, asserted and released off the clock edges; no control output (``in_ready``, ``in_desc_ready``, ``out_valid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) is X or Z at any edge afterwards, and each takes the value and release cycle of the interface note; run with ``out_ready`` at 1 and at 0
+     - a copy of ``link_out`` without the reset of its valid (``out_valid`` X), a copy of ``link_in`` without the reset of ``in_ready``, and a ``reset_sync`` with a third stage
+   * - ``make scan-flush``
+     - shifts a random pattern through all nine chains of a netlist written from a stitched database and compares every ``scan_out`` with the bit shifted in exactly L edges earlier, inverted for odd L
+     - a netlist where one SI of chain 5 skips a stage, with a chain report that gives chain 2 one flop too few (both chains fail)
+   * - ``make clock-report``
+     - insertion delay at most 350 ps and skew at most 80 ps at SS over every clk register and SRAM clock pin, and no sink without an arrival
+     - the trees of run r04 (452 ps and 401 ps)
+   * - ``make vt-share``
+     - SLVT cells at most 32% of the logic cells of a netlist
+     - ``tests/cases/vt_share/slvt_heavy.v`` (67%) and an empty file
+   * - ``scripts/check_floorplan.py``
+     - utilization, outline, pin sides and order, macro places and orientation, halos, channel mouths, routing layers, and the nine chains (ports, domains, balance, coverage, synchronizers left out)
+     - databases with one SI reconnected, a flop moved between chains or domains, and a swapped synchronizer at a chain's end
+
 Open points
 -----------
 
