@@ -74,7 +74,7 @@ Every run checks each list bit for bit, the latency of every descriptor whose li
      - R8
      - descriptors before the commit costed with the old configuration and after it with the new one, ``apb_pslverr`` and unchanged read-back for held writes during the commit, ``STATUS`` pending, ``apb_pslverr`` for read-only and unmapped addresses
    * - ``review``
-     - The directed cases of the design review, ten cases for the extra search, the stack weights and the reads at the frame and tile edges, and one for the swap (170 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D10. They are listed below.
+     - The directed cases of the design review, thirteen cases for the extra search, the stack weights and the reads at the frame and tile edges, and one for the swap (238 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D13. They are listed below.
      - R1, R3 to R6, R12, I5.1 to I5.5
      - list comparison and latency of each directed descriptor
    * - ``sb64``
@@ -137,6 +137,12 @@ All directed cases are in ``review`` except C1, which is in ``reset_apb``.
      - Eight 64x64 blocks in rows 8 and 16 of a 32-column tile with temporal MVs off. Row -1 of the first block holds a LAST+LAST2 cell at index 0, that of the last one at index 7. The walk reaches it over intra cells of widths 4, 2 and 1, and below index 7 a compound cell follows it (LAST+LAST3, LAST+GOLDEN, LAST3+ALTREF2 or GOLDEN+ALTREF). Every other neighbor is intra, so most references start the extra search with an empty stack and end it with both MVs of the LAST+LAST2 cell. A capture that loses the LAST2 MV takes the next cell's MV instead.
    * - D10
      - The same for column -1, in a second pass over the tile, with intra cells of heights 4, 2 and 1. Three of the eight blocks lie in the first superblock row, where row -1 is above the frame. LAST2 has sign bias 0 and ALTREF 1, so a capture that decodes code 20 as LAST+ALTREF negates the second MV in every list of the block.
+   * - D11
+     - Thirty-two 64x64 blocks placed as in D9 and D10, four tiles of eight, in a frame whose order hints put LAST2 before it and LAST3 and GOLDEN after it (sign bias 0, 1 and 1). Each block finds a LAST+LAST3 (code 21) or LAST+GOLDEN (code 22) cell at index k of row -1 or column -1, and each code meets every index on both sides. Every reference starts the extra search with an empty stack and ends it with both MVs of that cell, oriented by opposite sign biases. A capture that decodes either code as LAST+LAST2 leaves the second MV unnegated in all seven lists of the block.
+   * - D12
+     - The same 32 blocks in a frame whose order hints put LAST3 before it and LAST2 and GOLDEN after it (sign bias 1, 0 and 1). Codes 21 and 22 now differ in the sign of their second MV, so a capture that swaps them, or that decodes code 21 as LAST+LAST2, changes all seven lists of the block.
+   * - D13
+     - Four 64x64 blocks in row 8 of a 32-column tile, with LAST at distance 1 and every valid field entry at offset 1. The second read (sample row 2) carries three equal entries in slots 0 to 2, in slots 0, 1 and 3 or in slots 1 to 3, or four equal entries, so every stack takes three or four equal temporal candidates in one group (weight 6 or 8). An entry that enters the stack earlier weighs 2 less than that group, and one that enters later weighs 2 more (in LAST's stack of the four-slot block, with 4 from the top-left cell). A group weight that is off by 2 or more either way reorders the lists.
    * - C1
      - The first commit after ``presetn``, waited for by polling ``STATUS``. Every read that shows it pending must show ``STATUS[3]`` low, also in the pclk cycles after the core has acknowledged.
 
@@ -144,7 +150,11 @@ D6 was seen to fail on a copy of the stack that ORs the held temporal weight int
 
 D9 was seen to fail on a copy whose capture of row -1, index 6, holds bit 1 of the decoded second reference at 0 in its validity test, so LAST2 counts as no reference. D10 was seen to fail on a copy that compares a bit-inverted code with 20 in column -1, index 6, which decodes code 20 as LAST+ALTREF. Both faults had survived the mutant run before D9 and D10 were added. A copy of the model with the same two faults moved to each index from 0 to 7 changes six or seven lists of one D9 or D10 block every time. Only index 6 was run on the RTL.
 
-Column -1 cells of codes 21 and 22 that the extra search decodes as LAST+LAST2 would still go unseen, because every run gives LAST2, LAST3 and GOLDEN sign bias 0.
+Before D11 and D12, a capture that decoded code 21 or 22 as LAST+LAST2 went unseen, because every run gave LAST2, LAST3 and GOLDEN sign bias 0. D11 was seen to fail on a copy whose capture of column -1, index 6, decodes code 21 as LAST+LAST2, and on a copy whose capture of column -1, index 0, decodes code 22 as LAST+LAST2. D12 was seen to fail on a copy whose capture of row -1, index 3, decodes code 22 as LAST+LAST3, which D11 cannot show. A copy of the model with code 21 or 22 decoded as LAST+LAST2, or with the two codes swapped, at each index from 0 to 7 of row -1 and of column -1, changes all seven lists of exactly one D11 or D12 block every time. Only the three faults above were run on the RTL.
+
+D13 was seen to fail on copies of the stack whose weight for a group of four equal temporal candidates is 6 or 10 instead of 8, and for a group of three is 4 or 8 instead of 6. No earlier run sent three equal samples in one read, so those two weights were never reached.
+
+The bench passed in all nine runs on each of these seven copies before D11 to D13 were added.
 
 Surviving mutants
 -----------------

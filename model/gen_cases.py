@@ -40,6 +40,8 @@ PENDING_MASK = 0xD    # STATUS[1] left out, its synchronizer lags rst_n
 
 LAST, LAST2, LAST3, GOLDEN, BWDREF, ALTREF2, ALTREF = range(1, 8)
 SINGLE_CHOICES = (LAST, LAST, LAST, LAST2, LAST3, GOLDEN, GOLDEN, BWDREF, ALTREF2, ALTREF, ALTREF)
+REF_NAMES = {LAST: "LAST", LAST2: "LAST2", LAST3: "LAST3", GOLDEN: "GOLDEN", BWDREF: "BWDREF", ALTREF2: "ALTREF2",
+             ALTREF: "ALTREF"}
 
 
 # CASE FILES
@@ -146,6 +148,14 @@ def random_config(rng, **changes):
     config = dataclasses.replace(config, **changes)
     config.check()
     return config
+
+
+# A reference is behind the current frame, with sign bias 1, when its order hint is later (AV1
+# uncompressed header, RefFrameSignBias). Distances count from the reference to the current frame,
+# positive for earlier references as random_config draws them.
+def order_hint_references(current, hints):
+    return {"distance": tuple(current - hint for hint in hints),
+            "sign_bias": tuple(hint > current for hint in hints)}
 
 
 def load_config(case, config):
@@ -1142,40 +1152,103 @@ def review():
     def cell_at(across, y, x, position):
         return (y, x + position) if across else (y + position, x)
 
-    def walk_to(t, index, across, y, x):
+    def walk_to(t, index, across, y, x, compound):
         position = 0
         for size in (4, 2, 1):
             if index & size:
                 t.write(*cell_at(across, y, x, position), intra(size, 1) if across else intra(1, size))
                 position += size
-        t.write(*cell_at(across, y, x, index), pair(LAST, LAST2, t.fresh_mv(), t.fresh_mv()))
+        t.write(*cell_at(across, y, x, index), pair(*compound, t.fresh_mv(), t.fresh_mv()))
         if index < 7:
             first, second = next_pairs[index % 4]
             t.write(*cell_at(across, y, x, index + 1), pair(first, second, t.fresh_mv(), t.fresh_mv()))
 
-    def sweep(label, across, blocks):
+    def sweep(label, across, blocks, compounds=((LAST, LAST2),)):
         index_of = {block: index for index, block in enumerate(blocks)}
         side = "row" if across else "column"
 
+        def compound_at(index):
+            return compounds[index % len(compounds)]
+
         def code(t, y, x):
             if (y, x) in index_of:
-                case.label(f"{label} 64x64, LAST+LAST2 at index {index_of[(y, x)]} of {side} -1")
+                index = index_of[(y, x)]
+                first, second = compound_at(index)
+                case.label(f"{label} 64x64, {REF_NAMES[first]}+{REF_NAMES[second]} at index {index} of {side} -1")
                 t.describe(y, x, 8, 8)
             t.write(y, x, intra(8, 8))
 
             # row 7 serves the block below, column 7 the block to the right
             if across and (y + 8, x) in index_of:
-                walk_to(t, index_of[(y + 8, x)], True, y + 7, x)
+                index = index_of[(y + 8, x)]
+                walk_to(t, index, True, y + 7, x, compound_at(index))
             if not across and (y, x + 8) in index_of:
-                walk_to(t, index_of[(y, x + 8)], False, y, x + 7)
+                index = index_of[(y, x + 8)]
+                walk_to(t, index, False, y, x + 7, compound_at(index))
 
         return code
 
     # A superblock's corner cell ends both its row 7 and its column 7, so each sweep has its own tile.
+    row_blocks = [(8 * r, 8 * c) for r in (1, 2) for c in range(4)]
+    column_blocks = [(8 * r, 8 * c) for r in range(3) for c in (1, 2, 3)][:8]
     tile = Tile(case, rng, config, distinct=True)
-    tile.run(sweep("D9", True, [(8 * r, 8 * c) for r in (1, 2) for c in range(4)]))
+    tile.run(sweep("D9", True, row_blocks))
     tile = Tile(case, rng, config, distinct=True)
-    tile.run(sweep("D10", False, [(8 * r, 8 * c) for r in range(3) for c in (1, 2, 3)][:8]))
+    tile.run(sweep("D10", False, column_blocks))
+
+    # EXTRA SEARCH OVER LAST+LAST3 AND LAST+GOLDEN CELLS
+    # The same walks over codes 21 and 22, at every index of row -1 and column -1 for each code.
+    # The sign biases follow from order hints, and LAST2 differs from LAST3 and GOLDEN in both
+    # frames, so a capture that decodes either code as LAST+LAST2 negates the second MV wrongly.
+    # In the second frame LAST3 and GOLDEN differ as well, which shows codes 21 and 22 swapped.
+    hinted = {"D11": (16, (15, 14, 18, 20, 17, 19, 24)), "D12": (16, (15, 18, 13, 20, 17, 19, 24))}
+    compounds = ((LAST, LAST3), (LAST, GOLDEN))
+    for label, (current, hints) in hinted.items():
+        config = dataclasses.replace(config, **order_hint_references(current, hints))
+        load_config(case, config)
+        for across, blocks in ((True, row_blocks), (False, column_blocks)):
+            for order in (compounds, compounds[::-1]):
+                tile = Tile(case, rng, config, distinct=True)
+                tile.run(sweep(label, across, blocks, order))
+
+    # EQUAL TEMPORAL SAMPLES IN ONE READ
+    # A 64x64 block reads one sample row of four entries at a time (columns 0, 2, 4 and 6). Read 2
+    # carries three or four equal entries (G). An earlier rival (E) weighs 2 less than G's group and
+    # a later one (L) 2 more, so a group weight off by 2 or more either way reorders the lists.
+    # Offset 1 at LAST's distance of 1 leaves an entry's MV as it is, so the top-left cell can add
+    # 4 to L in LAST's stack where read 2 holds four.
+    config = random_config(rng, tile_cols=32, tile_col_start=0, frame_cols=32, frame_rows=16, rate=config.rate)
+    config = dataclasses.replace(config, distance=(1,) + config.distance[1:])
+    load_config(case, config)
+    tile = Tile(case, rng, config, distinct=True)
+    later = (("L", "L", "H", "H"), ("L", "L", "J", None))
+    equal_reads = {0: ("slots 0 to 2", (("E", "E", "F", None), ("G", "G", "G", None)) + later),
+                   8: ("all four slots", (("E", "E", "F", "F"), ("G", "G", "G", "G"), ("L", "L", "H", "H"),
+                                          ("L", "E", "J", None))),
+                   16: ("slots 0, 1 and 3", (("E", "E", "F", None), ("G", "G", "K", "G")) + later),
+                   24: ("slots 1 to 3", (("E", "E", "F", None), ("K", "G", "G", "G")) + later)}
+    equal_field = {}
+    mvs = {}
+    for column, (_, reads) in equal_reads.items():
+        mvs[column] = {name: tile.fresh_mv(200) for name in "EFGHJKL"}
+        for read, names in enumerate(reads):
+            for slot, name in enumerate(names):
+                if name:
+                    equal_field[(1, 2 * read, column + 2 * slot)] = Entry(mvs[column][name], 1)
+    tile.field_entry = lambda superblock_row, row, column: equal_field.get((superblock_row, row, column),
+                                                                           model.INVALID_ENTRY)
+
+    def above_equal(t, y, x):
+        t.write(y, x, intra(8, 8))
+        if x == 0:
+            t.write(y + 7, x + 7, single(LAST, mvs[8]["L"]))
+
+    def equal_samples(t, y, x):
+        case.label(f"D13 64x64, equal field entries in {equal_reads[x][0]} of read 2")
+        t.describe(y, x, 8, 8)
+        t.write(y, x, intra(8, 8))
+
+    tile.run(lambda t, y, x: above_equal(t, y, x) if y == 0 else equal_samples(t, y, x))
     return case
 
 
