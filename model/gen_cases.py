@@ -1249,6 +1249,49 @@ def review():
         t.write(y, x, intra(8, 8))
 
     tile.run(lambda t, y, x: above_equal(t, y, x) if y == 0 else equal_samples(t, y, x))
+
+    # EVERY OFFSET AT EVERY DISTANCE
+    # Nine frames share the 63 distances from -31 to 31, and each loads all 31 offsets under 16x16
+    # blocks with intra neighbors, so the lists hold only projections. Each entry's column is sized
+    # for one reference so that any other factor moves its projection. The product m * d is 16384 or
+    # more for that, or above 8192 at offset 1, where the projection is the product itself. The tile
+    # lies in the middle of a 511-column frame, whose clamp passes columns up to 14592, and rows
+    # project within 250.
+    spread = sorted(range(-31, 32), key=lambda distance: (abs(distance), -distance))
+    config = random_config(rng, tile_cols=8, tile_col_start=224, frame_cols=511, frame_rows=8, rate=config.rate)
+
+    def sized_column(offset, distance):
+        low, high = (8193, 12000) if offset == 1 else (16384, 24000)
+        size = rng.randint(-(-low // abs(distance)), min(model.MV_LIMIT, high // abs(distance)))
+        return rng.choice((size, -size))
+
+    def row_limit(offset):
+        return 250 * 16384 // (31 * model.DIV_MULT[offset])
+
+    for frame in range(9):
+        distances = list(spread[frame::9])
+        rng.shuffle(distances)
+        config = dataclasses.replace(config, distance=tuple(distances),
+                                     sign_bias=tuple(distance < 0 for distance in distances))
+        load_config(case, config)
+        field = {}
+        for cell in range(64):
+            offset = (cell + 7 * frame) % 31 + 1
+            sized = [distance for distance in distances if abs(distance) >= (3 if offset == 1 else 5)]
+            mv = (rng.randint(-row_limit(offset), row_limit(offset)), sized_column(offset, sized[cell % len(sized)]))
+            field[(0, cell // 8, cell % 8)] = Entry(mv, offset)
+        tile = Tile(case, rng, config)
+        tile.field_entry = lambda superblock_row, row, column: field.get((superblock_row, row, column),
+                                                                         model.INVALID_ENTRY)
+
+        def sixteens(t, y, x):
+            case.label(f"D14 distances {', '.join(map(str, distances))}, offsets 1 to 31 under 16x16 blocks")
+            for qy, qx in quarters(y, x, 8):
+                for by, bx in quarters(qy, qx, 4):
+                    t.describe(by, bx, 2, 2)
+                    t.write(by, bx, intra(2, 2))
+
+        tile.run(sixteens)
     return case
 
 
