@@ -74,7 +74,7 @@ Every run checks each list bit for bit, the latency of every descriptor whose li
      - R8
      - descriptors before the commit costed with the old configuration and after it with the new one, ``apb_pslverr`` and unchanged read-back for held writes during the commit, ``STATUS`` pending, ``apb_pslverr`` for read-only and unmapped addresses
    * - ``review``
-     - The directed cases of the design review, thirteen cases for the extra search, the stack weights and the reads at the frame and tile edges, and one for the swap (238 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D13. They are listed below.
+     - The directed cases of the design review, thirteen cases for the extra search, the stack weights and the reads at the frame and tile edges, one for the swap and one for the projection factors (382 descriptors), each under a comment with its id in ``stim.hex``: R1, R3, R4, R5, R6, R12, I5.1, I5.2, I5.3, I5.4, I5.5, S1 and D1 to D14. They are listed below.
      - R1, R3 to R6, R12, I5.1 to I5.5
      - list comparison and latency of each directed descriptor
    * - ``sb64``
@@ -143,6 +143,8 @@ All directed cases are in ``review`` except C1, which is in ``reset_apb``.
      - The same 32 blocks in a frame whose order hints put LAST3 before it and LAST2 and GOLDEN after it (sign bias 1, 0 and 1). Codes 21 and 22 now differ in the sign of their second MV, so a capture that swaps them, or that decodes code 21 as LAST+LAST2, changes all seven lists of the block.
    * - D13
      - Four 64x64 blocks in row 8 of a 32-column tile, with LAST at distance 1 and every valid field entry at offset 1. The second read (sample row 2) carries three equal entries in slots 0 to 2, in slots 0, 1 and 3 or in slots 1 to 3, or four equal entries, so every stack takes three or four equal temporal candidates in one group (weight 6 or 8). An entry that enters the stack earlier weighs 2 less than that group, and one that enters later weighs 2 more (in LAST's stack of the four-slot block, with 4 from the top-left cell). A group weight that is off by 2 or more either way reorders the lists.
+   * - D14
+     - Nine frames whose seven reference distances together take every value from -31 to 31, each in a tile of one superblock at column 224 of a 511-column frame (144 descriptors). Every cell of the superblock holds a field entry, with offsets running through 1 to 31, and sixteen 16x16 blocks with intra neighbors are coded in decode order, so each list holds only the projections of the block's samples (seven at most). Each entry's column is sized for one reference of its frame, with ``|m * d|`` from 16384 to 24000, or above 8192 and at most 12000 at offset 1. That projection lies inside the clamp, and any other factor for the offset moves it by at least 1. Rows project within 250, where a factor one off seldom moves them.
    * - C1
      - The first commit after ``presetn``, waited for by polling ``STATUS``. Every read that shows it pending must show ``STATUS[3]`` low, also in the pclk cycles after the core has acknowledged.
 
@@ -156,39 +158,41 @@ D13 was seen to fail on copies of the stack whose weight for a group of four equ
 
 The bench passed in all nine runs on each of these seven copies before D11 to D13 were added.
 
+Before D14, no run loaded a field entry with offset 9 to 11, 13 to 15 or 17 to 30. A copy of the model with any of those factors one too large or one too small changed no list in any of the nine runs, and neither did the factor of offset 7 one too small (2339), although its line was reached. With D14, every copy of the model with one wrong factor changes between 66 and 201 lists of D14, in all nine of its frames. The copies took, for each offset, the factor one too large, one too small and with each of its 15 bits inverted (496 different factors). D14 was seen to fail on copies of ``rtl/tscale.sv`` whose factor has bit 0 inverted for offset 9 (1821), 17 (962) and 30 (547). The bench passed in all nine runs on each of the three copies before D14 was added. With D14, ``review`` fails on each copy at the list that the model copy with the same factor changes first (lists 1669, 1681 and 1711), with a column off by one and the same cost. The RTL copies were simulated in a Verilator build of the bench made outside ``signoff``.
+
 Coverage
 --------
 
-The figures for commit 0b1de31, which added D11 to D13, come from our run of ``make test`` on that commit. The bench passed in all nine runs, with 3.3 s of simulation in all (0.7 s of it in ``review``). The line and branch figures for commit 8a92102 come from a coverage run on that commit. Its mutant figures were not run again, and are those of the earlier run on the same RTL and cases (commit 407d7b5).
+The figures for commit 2948611, which added D14, come from our run of ``make test`` on that commit, and those for commit 0b1de31, which added D11 to D13, from our run of the same command on that commit. On 2948611 the bench passed in all nine runs, with 3.0 s of simulation in all by Verilator's count of CPU time (0.7 s of it in ``review``). A build of the bench of our own, outside ``signoff``, takes 1.0 s for ``review`` with D14 and 0.6 s without it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - commit 8a92102
      - commit 0b1de31
+     - commit 2948611
    * - lines
-     - 98.4% (1,518 of 1,543)
      - 98.5% (1,520 of 1,543)
+     - 99.8% (1,540 of 1,543)
    * - branches
-     - 94.9% (482 of 508)
      - 95.3% (484 of 508)
+     - 99.2% (504 of 508)
    * - mutants over all modules
-     - 28 of 30 caught, 2 proved equivalent
      - 29 of 30 caught, 3 proved equivalent
+     - 28 of 30 caught, 2 proved equivalent
    * - mutants in control logic
-     - 20 of 20 caught
+     - 20 of 20 caught, 1 proved equivalent
      - 20 of 20 caught, 1 proved equivalent
 
-D13 adds the two group weights of ``rtl/stack.sv``. The lines still not reached are:
+D14 adds the division factors of offsets 9 to 11, 13 to 15 and 17 to 30 in ``rtl/tscale.sv``. The RTL is the same as on 0b1de31, and so is the mutant draw. The lower count on 2948611 is the stack carry mutant described below, which the prover did not decide in that run. The lines still not reached are:
 
-- the division factors of offsets 9 to 11, 13 to 15 and 17 to 30 in ``rtl/tscale.sv``, because no run loads a field entry with those offsets
+- the default arm of ``div_mult`` in ``rtl/tscale.sv``, because the function is only called with offsets 1 to 31
 - in ``rtl/ctx.sv``, the default arm of the write-back engine's state and the last arm of both read-port decodes, which no state or read address reaches
 
 Surviving mutants
 -----------------
 
-The mutant run catches both mutants of the extra search capture that D9 and D10 were written for in ``review``. The mutants left over change logic that no legal input reaches, so no case can catch them. In the run on commit 0b1de31 the prover showed the second one equivalent, so the first was the only survivor:
+The mutant run catches both mutants of the extra search capture that D9 and D10 were written for in ``review``. The mutants left over change logic that no legal input reaches, so no case can catch them. In the run on commit 0b1de31 the prover showed the second one equivalent, so the first was the only survivor. In the run on commit 2948611 the prover did not finish on the second one, so both were survivors:
 
 - The ``column_inside`` term of a row group's inside test in ``rtl/scan.sv``, stuck at 1. A row group visits only the columns ``x`` to ``x + w - 1`` of its block, and a legal block lies inside the tile, so the term is always 1.
 - A carry of the group-weight adder in ``rtl/stack.sv``, stuck at 0 in LAST2's stack, in the sum of the group headed by slot 2. That sum has at most two slot weights, and every slot weight is a power of two (4, 8, 16 or 32), so the two are either equal, when the carry-save stage already forms the sum, or share no bit. Its final adder never carries. Only the sum headed by slot 0 carries, in the four kinds of group that D7 sends. The prover shows this mutant equivalent in some runs and does not finish in others, so it is listed either as equivalent or as a survivor.
