@@ -14,6 +14,11 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 clone_clock_gates $::env(CLOCK_GATE_GROUP) $::env(CLOCK_GATE_CELL)
 detailed_placement
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+set chains [order_chains_by_clock $reports/scan_chains.txt]
+write_chain_order $chains $reports/4_1_scan_order.txt
+
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well ahead of the
 # registers. Their clock pins leave the clock net for the build and join a register leaf after it.
