@@ -8,17 +8,21 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+set_thread_count $::env(DROUTE_THREADS)
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -droute_end_iter $::env(DROUTE_END_ITER) \
   -verbose 1
+write_db $build/5_2_route_pass.odb
 
 # A diode moves wires, so each round of antenna repair routes again.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
   incr rounds
 }

@@ -20,8 +20,11 @@ utl::info FLW 870 "before the ECO: setup [format %.1f $setup_before] ps, hold [f
 
 # Setup is repaired here only within a small window: larger misses go back to the RTL or to the
 # stages before routing.
-set fix_setup [expr {$setup_before < 0 && $setup_before > -$::env(ECO_SETUP_WINDOW)}]
-set fix_hold [expr {$hold_before < 0}]
+set fix_setup [expr {$::env(ECO_REPAIR) && $setup_before < 0 && $setup_before > -$::env(ECO_SETUP_WINDOW)}]
+set fix_hold [expr {$::env(ECO_REPAIR) && $hold_before < 0}]
+if {!$::env(ECO_REPAIR)} {
+  utl::warn FLW 873 "ECO repairs are off (ECO_REPAIR = 0): the routed database is written unchanged"
+}
 if {$setup_before < -$::env(ECO_SETUP_WINDOW)} {
   utl::warn FLW 872 "setup misses by more than $::env(ECO_SETUP_WINDOW) ps, left to the earlier stages"
 }
@@ -58,8 +61,10 @@ if {$fix_setup || $fix_hold} {
     }
   }
   global_route -end_incremental
+  set_thread_count $::env(DROUTE_THREADS)
   detailed_route \
     -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
   utl::info FLW 871 "ECO rerouted $touched net connections"
   connect_supplies

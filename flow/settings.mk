@@ -50,6 +50,18 @@ export MAX_ROUTING_LAYER = M7
 export ROUTING_ADJUSTMENT = 0.25
 export ANTENNA_MARGIN = 10
 
+# DETAILED ROUTING
+# At 285,000 placed cells the router held 24 GB after pin access and passed 45 GB with ten
+# threads in its first iteration (run r05), so it runs alone on the machine, with a swap area.
+export DROUTE_THREADS = 12
+# The first full pass (run r08) ends routing after the first iteration and skips the antenna
+# rounds and the ECO's repairs, so that the whole sign-off can run on it within a working day.
+# It shows every class of layout fault, not a clean route.
+export DROUTE_END_ITER = 1
+# Each round of antenna repair after detailed routing routes the whole design again.
+export ANTENNA_ROUNDS = 0
+
 # ECO
 # ps of setup miss that the routed database may still take as an ECO
 export ECO_SETUP_WINDOW = 60
+export ECO_REPAIR = 0
