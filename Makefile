@@ -7,7 +7,7 @@ include flow/flow.mk
 help:
 	@echo "flow:     synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds"
 	@echo "views:    views (LEF, Liberty per corner, netlist, SPEF, SDC and GDS in build/mvref/views)"
-	@echo "checks:   clock-report vt-share reset-x scan-flush own-checks"
+	@echo "checks:   clock-report vt-share reset-x scan-flush views-check own-checks"
 	@echo "sign-off: signoff (everything from a clean checkout to GDS, then the command and the own checks)"
 	@echo "ci:       test ci-flow early"
 	@echo "other:    model cases clean run-STAGE"
@@ -30,8 +30,9 @@ test:
 INSERTION_LIMIT := 350
 SKEW_LIMIT := 80
 SLVT_LIMIT := 32
+VIEW_LIMIT := 10
 
-.PHONY: clock-report vt-share reset-x scan-flush own-checks signoff
+.PHONY: clock-report vt-share reset-x scan-flush views-check own-checks signoff
 clock-report:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
@@ -45,8 +46,15 @@ reset-x:
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(MVREF_BUILD)/6_final.odb --chains $(MVREF_BUILD)/reports/scan_chains.txt
 
+VIEWS := $(MVREF_BUILD)/views
+views-check: views
+	@mkdir -p $(LOGS)
+	python3 scripts/check_views.py --netlist $(VIEWS)/mvref.v --spef $(VIEWS)/mvref.spef --lef $(VIEWS)/mvref.lef \
+	  --sdc $(VIEW_SDC_FILE) --model '$(VIEWS)/mvref_{corner}.lib' --limit $(VIEW_LIMIT) --threads $(NUM_CORES) \
+	  --work $(MVREF_BUILD)/views_check --report $(MVREF_BUILD)/reports/views_check.txt 2>&1 | tee $(LOGS)/views_check.log
+
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := clock-report vt-share reset-x scan-flush
+OWN_CHECKS := clock-report vt-share reset-x scan-flush views-check
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
