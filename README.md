@@ -50,7 +50,7 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 | layers | M1 to M7 signal | set in the flow; global route uses M2 to M7 | r05 |
 | IR drop | 2% per rail | not run | |
 | SLVT share | at most 32% of cells | 30.4% of the synthesized cells (own script); not measured after repair | r07 synthesis |
-| Liberty models | within 10 ps of the routed macro | not built (`make views` exists) | |
+| Liberty models | within 10 ps of the routed macro | not built (`make views` and `make views-check` exist) | |
 
 ## Required tools
 
@@ -66,7 +66,7 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 | `make synth` ... `make gds` | the flow stages (synth, floorplan, pins, pdn, scan, gpl, place, cts, shift-hold, grt, route, eco, finish, gds), each saving its database in `build/mvref/` |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and the own checks |
-| `make own-checks` | clock insertion and skew, SLVT share, four-state reset simulation, scan flush |
+| `make own-checks` | clock insertion and skew, SLVT share, four-state reset simulation, scan flush, Liberty models against the routed macro (`make views-check`, which builds the views first) |
 | `make ci-flow`, `make early` | the flow through global placement with the floorplan and chain checks, and `signoff run --early` on it |
 | `make run-STAGE` | one stage's script on the databases as they stand |
 | `bash .ci/run` | everything CI runs |
