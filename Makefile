@@ -30,6 +30,7 @@ test:
 INSERTION_LIMIT := 350
 SKEW_LIMIT := 80
 SLVT_LIMIT := 32
+SIGNOFF_CORES := 14
 VIEW_LIMIT := 10
 
 .PHONY: clock-report vt-share reset-x scan-flush views-check own-checks signoff
@@ -65,6 +66,6 @@ own-checks:
 
 signoff: gds
 	@status=0; \
-	signoff run signoff/mvref.toml --record runs/signoff.csv || status=1; \
+	signoff run signoff/mvref.toml --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
