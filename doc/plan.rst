@@ -278,6 +278,11 @@ The first synthesis of the full RTL (run record r01, commit 5a80c08) gave 236,99
 
 The timing rework changed the count. The synthesis of run r07 (RTL 4a6ed57) gave 229,985 cells and 32,622 um2: the projection grew to 61,200 cells for its carry-save stages, the stacks fell to 47,300, the context stays at 43,700, and the sort with its buffer, extra search and distinct lists fell to 38,600. With the scan flops and 12% for placement growth, the outline at 52% utilization and four times taller than wide is 138.7 x 548.1 um instead of the planned 80 x 320 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4a6ed57, the RTL of runs r07 and r08. From here on an RTL change needs a reason from a report, a review row or a failing test, and its commit names that reason. Two such reasons are open at the freeze: the size (229,985 cells against the 150,000 that the size check allows) and setup at SS (WNS -0.609 ns after global routing in r08, worst on the lanes' inputs from the sort). Their causes are listed in the run records r07 and r08.
+
 Clocks, resets and modes
 ------------------------
 

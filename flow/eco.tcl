@@ -2,6 +2,13 @@ source [file join [file dirname [info script]] corners.tcl]
 
 # Timing ECO on the routed database: resize and buffer what extraction shows, then reroute only
 # the nets whose pins changed. With nothing to fix it writes the database unchanged.
+# With repairs off, the stage takes the routed database as it is, without the extraction.
+if {!$::env(ECO_REPAIR)} {
+  utl::warn FLW 873 "ECO repairs are off (ECO_REPAIR = 0): the routed database is taken unchanged"
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  exit
+}
+
 load_stage_corners $build/5_2_route.odb
 set_kit_rc
 set ::clock_tree_built 1
@@ -20,11 +27,8 @@ utl::info FLW 870 "before the ECO: setup [format %.1f $setup_before] ps, hold [f
 
 # Setup is repaired here only within a small window: larger misses go back to the RTL or to the
 # stages before routing.
-set fix_setup [expr {$::env(ECO_REPAIR) && $setup_before < 0 && $setup_before > -$::env(ECO_SETUP_WINDOW)}]
-set fix_hold [expr {$::env(ECO_REPAIR) && $hold_before < 0}]
-if {!$::env(ECO_REPAIR)} {
-  utl::warn FLW 873 "ECO repairs are off (ECO_REPAIR = 0): the routed database is written unchanged"
-}
+set fix_setup [expr {$setup_before < 0 && $setup_before > -$::env(ECO_SETUP_WINDOW)}]
+set fix_hold [expr {$hold_before < 0}]
 if {$setup_before < -$::env(ECO_SETUP_WINDOW)} {
   utl::warn FLW 872 "setup misses by more than $::env(ECO_SETUP_WINDOW) ps, left to the earlier stages"
 }
