@@ -7,7 +7,7 @@ include flow/flow.mk
 help:
 	@echo "flow:     synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds"
 	@echo "views:    views (LEF, Liberty per corner, netlist, SPEF, SDC and GDS in build/mvref/views)"
-	@echo "checks:   clock-report vt-share reset-x scan-flush own-checks"
+	@echo "checks:   clock-report vt-share reset-x scan-flush abutment own-checks"
 	@echo "sign-off: signoff (everything from a clean checkout to GDS, then the command and the own checks)"
 	@echo "ci:       test ci-flow early"
 	@echo "other:    model cases clean run-STAGE"
@@ -30,8 +30,9 @@ test:
 INSERTION_LIMIT := 350
 SKEW_LIMIT := 80
 SLVT_LIMIT := 32
+PYTHON_EXE ?= python3
 
-.PHONY: clock-report vt-share reset-x scan-flush own-checks signoff
+.PHONY: clock-report vt-share reset-x scan-flush abutment own-checks signoff
 clock-report:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
@@ -45,8 +46,14 @@ reset-x:
 scan-flush:
 	python3 scripts/scan_flush.py --odb $(MVREF_BUILD)/6_final.odb --chains $(MVREF_BUILD)/reports/scan_chains.txt
 
+# The script needs a Python with the klayout module.
+abutment:
+	@mkdir -p $(MVREF_BUILD)/reports/abutment
+	$(PYTHON_EXE) scripts/abutment.py --gds $(MVREF_BUILD)/6_final.gds --def $(ORFS_RESULTS)/6_final.def \
+	  --work $(MVREF_BUILD)/reports/abutment | tee $(MVREF_BUILD)/reports/abutment.txt
+
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := clock-report vt-share reset-x scan-flush
+OWN_CHECKS := clock-report vt-share reset-x scan-flush abutment
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
