@@ -223,6 +223,93 @@ These scripts cover the targets that ``signoff`` does not measure. Each fails on
    * - ``scripts/check_floorplan.py``
      - utilization, outline, pin sides and order, macro places and orientation, halos, channel mouths, routing layers, and the nine chains (ports, domains, balance, coverage, synchronizers left out)
      - databases with one SI reconnected, a flop moved between chains or domains, and a swapped synchronizer at a chain's end
+   * - ``make abutment``
+     - the final GDS and its mirror image about the vertical axis, with their east edges on the DIEAREA of the final DEF: within 5 um of the seam the platform's KLayout deck finds no marker in the pair that neither copy has alone, no shape of one copy touches or overlaps a shape of the other on a gate, local interconnect, via or metal layer unless both carry the name of one supply net, and no shape lies past the east edge
+     - the GDS of the ORFS example design gcd, whose pins reach its east edge (ten M4 contacts), and copies of gcd placed without east pins (``tests/cases/abutment/east_metal.py``) with an M4 wire drawn to the east edge, unnamed or named ``clk`` (one contact), or ending 10 nm short of it (two ``M4.S.2`` markers)
+
+Abutment check
+^^^^^^^^^^^^^^
+
+The encoder places a copy of mvref and its mirror image back to back along their east edges, which carry no pins. ``scripts/abutment.py`` builds that pair from the final GDS and writes it to ``build/mvref/reports/abutment/abutment_pair.gds``. The die box is read from the DIEAREA of the final DEF, and the outline that the stream-out draws on layer 235/0 must match it. The mirror image is the macro mirrored about the vertical axis and placed so that its east edge lies on the east edge of the first copy. Everything within 5 um of the seam, over the full height, is judged:
+
+- Shorts. A shape of one copy that touches a shape of the other on the same layer, or overlaps one on a layer joined to it by a via, is a contact. Gate, local interconnect, via and metal layers are checked, pin shapes (datatype 251) included. The stream-out writes the DEF net name of every routed shape into GDS property 1, and a contact is accepted only when every shape in it carries the name of one supply net (VDD or VSS).
+- DRC. The window is cut from the pair and from the single macro in bands of 50 um, each with 2 um more above and below, and every band is flattened and run through the platform's KLayout deck. A band keeps the markers whose centre lies in its own 50 um. A marker of the pair is new when no marker of the same rule, of the single macro or of its mirror image, covers it to within 2 nm.
+- Shapes past the east edge fail the check. The report also gives the distance from the east edge to the nearest conductor.
+
+The bands are flattened because on a hierarchy the deck reports a marker inside a cell at only one of the cell's placements, and the two runs chose different ones: an unflattened window of gcd gave a ``V1.W.1`` marker on a via cut by the window edge at one y in the single run and at another in the pair. The bands keep the deck's latch-up rule within reach, because it sizes every active shape by 30 um and its time grows much faster than the height that one run sees. On a flat window of the full height that rule had not finished after 4 minutes, while it took 3 s on a band 27 um high and 15 s on one 54 um high.
+
+The check has not run on mvref, because there is no routed GDS yet. We ran it on GDS files of the ORFS example design gcd built for ASAP7 (8.574 um square), once with the stock pin placement and once with pins kept off the east edge (``PLACE_PINS_ARGS="-exclude right:*"``). Copies of the second with one M4 wire near the east edge were written by ``tests/cases/abutment/east_metal.py``. For the run time at mvref's size we made a stand-in of 16 by 64 copies of gcd without east pins (137.2 x 548.7 um), with the routing flattened into the top cell. All runs used two cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - contacts
+     - new markers
+     - result
+     - time
+   * - gcd, stock pins
+     - 10 (signal pins on M4, datatype 251)
+     - 0
+     - FAIL
+     - 66 s
+   * - gcd without east pins
+     - 0
+     - 0
+     - PASS
+     - 65 s
+   * - the same with an M4 wire to the east edge
+     - 1 (no net name)
+     - 0
+     - FAIL
+     - 60 s
+   * - the wire named ``clk``
+     - 1
+     - 0
+     - FAIL
+     - 61 s
+   * - the wire named ``VDD``
+     - 0 (1 accepted)
+     - 0
+     - PASS
+     - 59 s
+   * - the wire ending 10 nm short of the edge
+     - 0
+     - 2 (``M4.S.2``)
+     - FAIL
+     - 62 s
+   * - the wire reaching 50 nm past the edge
+     - 1
+     - 0
+     - FAIL (also a shape past the east edge)
+     - 64 s
+   * - gcd without east pins, copies overlapped by 0.02 um (``--gap=-0.02``)
+     - 0
+     - 0
+     - PASS
+     - 46 s
+   * - the same overlapped by 1.1 um
+     - 281 (4 accepted, M6 straps)
+     - 2 (``GATE.W.1``)
+     - FAIL
+     - 51 s
+   * - stand-in of 137.2 x 548.7 um
+     - 0
+     - 0 (64,384 markers in the pair, 32,192 in the single macro)
+     - PASS
+     - 64 min
+
+The 0.02 um overlap passes because no conductor of gcd comes closer than 0.528 um to its east edge. A missing DEF, a deck that stops with an error and a 5 s limit on the DRC runs each ended in FAIL. The stock pins give no new marker because the deck does not read pin shapes.
+
+On the stand-in the DRC runs took 2,241 s of one core for the single macro and 4,954 s for the pair, or 3,744 s on two cores, while other runs loaded the machine (load average about 15). Reading the GDS, the short check and writing the bands took 96 s. Each DRC run used up to 1.1 GB, and the work folder grew to 0.9 GB. We expect about an hour for mvref as well, because its window holds no more shapes: the cells sit at 52% utilization against 65% in gcd, and the two above-store SRAMs, which take 84 um of the east edge, are empty in the GDS.
+
+Not covered:
+
+- The four SRAMs are empty cells in the GDS, so none of their layout is seen. The above-store SRAMs sit at the east edge of the core, so they are at least 1.08 um (the core margin) from the die edge by their LEF outline.
+- The deck reads datatype 0 only, so pin shapes get no DRC. The short check does see them.
+- Shapes inside cells and vias carry no net name, so a supply contact through a via counts as a short.
+- Rules that reach further than the 2 um band border or the 5 um window, such as the 30 um latch-up rule, are judged on the window only. Their markers along the cut edges appear in both runs and cancel.
+- A new marker that lies on a marker of the same rule that the single macro already has is not counted.
 
 Open points
 -----------

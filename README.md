@@ -29,7 +29,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Size: 229,985 synthesized cells (r07 synthesis) against the 150,000 that the size check allows. The temporal projection (61,000), the seven stacks (47,000) and the context (44,000) are most of it. The size is also what keeps detailed routing out of reach.
 - Timing: placed WNS at SS is -0.526 ns after 500 repair moves (r06), and -0.557 ns with the reworked projection (r07), against the -0.047 ns of the trial target. Worst units before repair in r07: the lanes' inputs from the sort (-664 ps), the scan (-312 ps), the stacks from the scan phase (-270 ps), the reset-gated handshakes at the pins (-173 ps) and the sort (-148 ps). The projection is closed (-9 ps, from -343 ps in r06).
 - Clock tree: our own report gives 401 ps of insertion delay and 83 ps of skew at SS on the r03 placement (r04), against 350 ps and 80 ps.
-- Routing, GDS, extraction, the whole sign-off in both modes, the Liberty views and the abutment check: not reached. The stages after global routing (detailed route, ECO, finish, GDS), `make views` and `make signoff` are written but have not yet run to their end.
+- Routing, GDS, extraction, the whole sign-off in both modes, the Liberty views and the abutment check: not reached. The stages after global routing (detailed route, ECO, finish, GDS), `make views` and `make signoff` are written but have not yet run to their end. `make abutment` has run only on GDS files of the ORFS example design gcd (`doc/testplan.rst`).
 - CI runs the flow through global placement, which takes about an hour with a 230,000-cell synthesis, against the 20-minute aim.
 
 Tried and not taken: an extra pipeline stage in the costing path (latency 23) gave the sort's outputs to the lanes a wide margin, but by our own reasoning an output stall in the cycle before a descriptor's handshake could then drop lists and push that descriptor's latency past 24 cycles. It was not merged: the admission rule must prevent that drop first (review row M3).
@@ -51,11 +51,12 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 | IR drop | 2% per rail | not run | |
 | SLVT share | at most 32% of cells | 30.4% of the synthesized cells (own script); not measured after repair | r07 synthesis |
 | Liberty models | within 10 ps of the routed macro | not built (`make views` exists) | |
+| abutment | a copy and its mirror image abutted on their east edges pass DRC with no short across the seam | not run, no GDS (`make abutment` exists) | |
 
 ## Required tools
 
 - `signoff` (the project's sign-off command, installed on the machine), which judges the bench, coverage, mutants, constraints and, once a routed database exists, the layout. Only `SIGNOFF PASS` is signed off.
-- Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout for the GDS, Python 3 with pytest.
+- Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout for the GDS, Python 3 with pytest, and a Python with the `klayout` module (`PYTHON_EXE`) for `make abutment`.
 
 ## Use
 
@@ -66,7 +67,7 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 | `make synth` ... `make gds` | the flow stages (synth, floorplan, pins, pdn, scan, gpl, place, cts, shift-hold, grt, route, eco, finish, gds), each saving its database in `build/mvref/` |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and the own checks |
-| `make own-checks` | clock insertion and skew, SLVT share, four-state reset simulation, scan flush |
+| `make own-checks` | clock insertion and skew, SLVT share, four-state reset simulation, scan flush, two-instance abutment |
 | `make ci-flow`, `make early` | the flow through global placement with the floorplan and chain checks, and `signoff run --early` on it |
 | `make run-STAGE` | one stage's script on the databases as they stand |
 | `bash .ci/run` | everything CI runs |
