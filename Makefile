@@ -7,7 +7,7 @@ include flow/flow.mk
 help:
 	@echo "flow:     synth floorplan pins pdn scan gpl place cts shift-hold grt route eco finish gds"
 	@echo "views:    views (LEF, Liberty per corner, netlist, SPEF, SDC and GDS in build/mvref/views)"
-	@echo "checks:   clock-report vt-share reset-x scan-flush views-check own-checks"
+	@echo "checks:   clock-report vt-share reset-x scan-flush views-check abutment own-checks"
 	@echo "sign-off: signoff (everything from a clean checkout to GDS, then the command and the own checks)"
 	@echo "ci:       test ci-flow early"
 	@echo "other:    model cases clean run-STAGE"
@@ -32,8 +32,9 @@ SKEW_LIMIT := 80
 SLVT_LIMIT := 32
 SIGNOFF_CORES := 14
 VIEW_LIMIT := 10
+PYTHON_EXE ?= python3
 
-.PHONY: clock-report vt-share reset-x scan-flush views-check own-checks signoff
+.PHONY: clock-report vt-share reset-x scan-flush views-check abutment own-checks signoff
 clock-report:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
@@ -54,8 +55,14 @@ views-check: views
 	  --sdc $(VIEW_SDC_FILE) --model '$(VIEWS)/mvref_{corner}.lib' --limit $(VIEW_LIMIT) --threads $(NUM_CORES) \
 	  --work $(MVREF_BUILD)/views_check --report $(MVREF_BUILD)/reports/views_check.txt 2>&1 | tee $(LOGS)/views_check.log
 
+# The script needs a Python with the klayout module.
+abutment:
+	@mkdir -p $(MVREF_BUILD)/reports/abutment
+	$(PYTHON_EXE) scripts/abutment.py --gds $(MVREF_BUILD)/6_final.gds --def $(ORFS_RESULTS)/6_final.def \
+	  --work $(MVREF_BUILD)/reports/abutment | tee $(MVREF_BUILD)/reports/abutment.txt
+
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := clock-report vt-share reset-x scan-flush views-check
+OWN_CHECKS := clock-report vt-share reset-x scan-flush views-check abutment
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
