@@ -1,9 +1,6 @@
 include = "signoff/mvref.limits.toml"
 design = "design.json"
 
-# The design is about four and a half times the planned size, so every tool gets twice its time.
-patience = 2
-
 # The final database and GDS by default; another stage or run by its name for a partial check.
 [vars]
 stage = "6_final"
