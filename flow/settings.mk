@@ -22,7 +22,9 @@ export WEST_PIN_PITCH = 0.192
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
-export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+# A BUFx24 root loads the clk port's driver with 17 fF. The tree alone on the r08 placement
+# came 12 ps earlier with a BUFx12f root, at the same skew.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_LAYERS = M5-M6
 export CLOCK_WIRE_LAYER = M5
@@ -51,12 +53,13 @@ export ROUTING_ADJUSTMENT = 0.25
 export ANTENNA_MARGIN = 10
 
 # DETAILED ROUTING
-# At 285,000 placed cells the router held 24 GB after pin access and passed 45 GB with ten
-# threads in its first iteration (run r05), so it runs alone on the machine, with a swap area.
-export DROUTE_THREADS = 12
-# The first full pass (run r08) ends routing after the first iteration and skips the antenna
-# rounds and the ECO's repairs, so that the whole sign-off can run on it within a working day.
-# It shows every class of layout fault, not a clean route.
+# At 285,000 placed cells the router held 25 GB at a tenth of its first iteration and 46 GB at
+# its peak with twelve threads, and swapped for most of that iteration (run r08). Fewer threads
+# keep fewer workers' data at once.
+export DROUTE_THREADS = 8
+# The first full pass ends routing early and skips the antenna rounds and the ECO's repairs, so
+# that it shows every class of layout fault, not a clean route. With a limit of 1 the router ran
+# iteration 0 and went on into iteration 1 (r08).
 export DROUTE_END_ITER = 1
 # Each round of antenna repair after detailed routing routes the whole design again.
 export ANTENNA_ROUNDS = 0

@@ -86,3 +86,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - -
      - 37,344, 50% utilization, die 138.7 x 548.1 um
      - ``r07_placement.rst``
+   * - r08
+     - 4a6ed57 (RTL), flow of e16c00c
+     - detailed route, iteration 1 stopped at 10%
+     - -0.609 (global route, propagated clocks)
+     - -1,391
+     - +0.005 at FF (global route)
+     - 0
+     - 92,693 after iteration 0
+     - 38,355, 51% utilization
+     - ``r08_first_pass.rst``
