@@ -171,20 +171,25 @@ The figures for commit 2948611, which added D14, come from our run of ``make tes
    * - figure
      - commit 0b1de31
      - commit 2948611
+     - commit e58c9be
    * - lines
      - 98.5% (1,520 of 1,543)
      - 99.8% (1,540 of 1,543)
+     - 99.8% (1,544 of 1,547)
    * - branches
      - 95.3% (484 of 508)
+     - 99.2% (504 of 508)
      - 99.2% (504 of 508)
    * - mutants over all modules
      - 29 of 30 caught, 3 proved equivalent
      - 28 of 30 caught, 2 proved equivalent
+     - 28 of 30 caught, 2 proved equivalent
    * - mutants in control logic
      - 20 of 20 caught, 1 proved equivalent
      - 20 of 20 caught, 1 proved equivalent
+     - 20 of 20 caught, 1 proved equivalent
 
-D14 adds the division factors of offsets 9 to 11, 13 to 15 and 17 to 30 in ``rtl/tscale.sv``. The RTL is the same as on 0b1de31, and so is the mutant draw. The lower count on 2948611 is the stack carry mutant described below, which the prover did not decide in that run. The lines still not reached are:
+D14 adds the division factors of offsets 9 to 11, 13 to 15 and 17 to 30 in ``rtl/tscale.sv``. The RTL is the same as on 0b1de31, and so is the mutant draw. Commit e58c9be carries the first size cuts after the RTL freeze (the sorted buffer's banks and the context's active window hand on their flops' inverted outputs), and its figures come from our run of ``make test`` on it; the same two mutants survive there. The lower count on 2948611 is the stack carry mutant described below, which the prover did not decide in that run. The lines still not reached are:
 
 - the default arm of ``div_mult`` in ``rtl/tscale.sv``, because the function is only called with offsets 1 to 31
 - in ``rtl/ctx.sv``, the default arm of the write-back engine's state and the last arm of both read-port decodes, which no state or read address reaches
