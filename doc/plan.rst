@@ -278,6 +278,8 @@ The first synthesis of the full RTL (run record r01, commit 5a80c08) gave 236,99
 
 The timing rework changed the count. The synthesis of run r07 (RTL 4a6ed57) gave 229,985 cells and 32,622 um2: the projection grew to 61,200 cells for its carry-save stages, the stacks fell to 47,300, the context stays at 43,700, and the sort with its buffer, extra search and distinct lists fell to 38,600. With the scan flops and 12% for placement growth, the outline at 52% utilization and four times taller than wide is 138.7 x 548.1 um instead of the planned 80 x 320 um.
 
+After the freeze, the first size cuts (the sorted buffer's banks and the context's active window hand on their flops' inverted outputs) brought the synthesis of run r09 (commit ff06aac) to 222,656 cells and 32,289 um2, 31.6% SLVT. The context fell to 41,400 cells and the sorted buffer to 5,000.
+
 RTL freeze
 ----------
 

@@ -96,3 +96,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - 92,693 after iteration 0
      - 38,355, 51% utilization
      - ``r08_first_pass.rst``
+   * - r09
+     - ff06aac
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 222,656 cells, 32,289 um2 with the SRAMs, 31.6% SLVT
+     - none (synthesis only, figures in doc/plan.rst, Size)

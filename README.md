@@ -12,7 +12,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 The design is **not signed off**, and no whole `signoff run` has been made yet. Run r08 (RTL of commit 4a6ed57, flow of commit e16c00c) took the design from an empty build folder through global routing with no overflow, and detailed routing through its first iteration (1 h 46 min, 92,693 violations, 46 GB peak with swap). It was stopped in the second iteration when the session's time ran out, so there is still no routed database, GDS or sign-off of the layout (`runs/r08_first_pass.rst`). Figures below name their run; `runs/runs.rst` gives each run's commit.
 
-RTL freeze is declared at commit 4a6ed57 (`doc/plan.rst`, section RTL freeze). A later RTL change needs a reason from a report, a review row or a failing test. The first such change is in: two size cuts (the sorted buffer's banks and the context's active window hand on their flops' inverted outputs) for the size item, 7,329 fewer cells in a scratch synthesis (222,656). No flow run has used that RTL yet; the layout figures below are all from 4a6ed57.
+RTL freeze is declared at commit 4a6ed57 (`doc/plan.rst`, section RTL freeze). A later RTL change needs a reason from a report, a review row or a failing test. The first such change is in: two size cuts (the sorted buffer's banks and the context's active window hand on their flops' inverted outputs) for the size item, 7,329 fewer cells (222,656 in the synthesis of run r09). No flow run has used that RTL yet; the layout figures below are all from 4a6ed57.
 
 Closed:
 - Specification, interface note, review table (R1 to R13, I5.1 to I5.6, M1 to M4) and test plan.
@@ -28,7 +28,7 @@ Closed:
 - The own checks for the abutment (`make abutment`) and the Liberty models (`make views-check`) exist and were seen to fail on bad inputs, on the ORFS example design gcd (`doc/testplan.rst`).
 
 Open (each stands in `signoff/pending` with its figure):
-- Size: 229,985 synthesized cells (r07, r08) against the 150,000 that the size check allows, 222,656 with the first cuts. The temporal projection (61,000), the seven stacks (47,000) and the context (44,000) are most of it, and 20,929 inverters (9.1%) sit on flop outputs because the kit's flops have only an inverted output. The size is also what makes detailed routing take hours and more memory than the machine has.
+- Size: 229,985 synthesized cells (r07, r08) against the 150,000 that the size check allows, 222,656 with the first cuts (r09). The temporal projection (61,000), the seven stacks (47,000) and the context (44,000) are most of it, and 20,929 inverters (9.1%) sit on flop outputs because the kit's flops have only an inverted output. The size is also what makes detailed routing take hours and more memory than the machine has.
 - Timing: setup WNS at SS is -0.557 ns placed and -0.609 ns after the tree and global routing (r08), against the -0.047 ns of the trial target. The worst paths are the lanes' inputs from the sort, then the scan, the stacks from the scan phase and the reset-gated handshakes at the pins (`runs/r07_placement.rst`).
 - Clock insertion delay: 434 ps at SS on the tree of r08 against 350 ps. The record breaks the path down; a smaller root buffer (12 ps) is set for the next run.
 - Routing, antenna repair (the platform has no diode cell), GDS, extraction, the whole sign-off in both modes, the Liberty views, the abutment check and the scan flush on a routed netlist: not reached. On gcd, the models that `write_timing_model` writes drop the SDC's derates and give the early clock-to-output the late value, so `make views-check` is expected to fail on mvref until the views are written differently.
@@ -43,7 +43,7 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 | clock | 0.943 ns at SS, hold at SS and FF | setup WNS -0.557 ns placed (ideal clocks), -0.609 ns after global routing; hold +0.005 ns at FF after global routing (estimates from global-route parasitics) | r07, r08 |
 | throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, e58c9be |
 | latency | at most 24 cycles | 22 in the workload, 23 at worst over all runs | bench, e58c9be |
-| cells | about 50,000 (size check: 150,000) | 229,985 synthesized (222,656 with the cuts after the freeze, scratch synthesis) | r07, r08 |
+| cells | about 50,000 (size check: 150,000) | 229,985 synthesized at the freeze; 222,656 with the first cuts after it | r07, r08; r09 |
 | utilization | 52% | 51% after global routing | r08 |
 | outline | about 4 times taller than wide | 138.7 x 548.1 um (3.95) | r07, r08 |
 | pins | links north and south in matched order, APB and scan west | met (floorplan check) | r06 |
@@ -51,7 +51,7 @@ Tried and not taken: an extra pipeline stage in the costing path (latency 23) ga
 | skew, insertion delay | 80 ps, 350 ps | 78.4 ps, 434.2 ps (own script, after the tree) | r08 |
 | layers | M1 to M7 signal | set in the flow; routing uses M2 to M7 | r08 |
 | IR drop | 2% per rail | not run | |
-| SLVT share | at most 32% of cells | 30.4% of the synthesized cells (own script); not measured after repair | r07 synthesis |
+| SLVT share | at most 32% of cells | 30.4% of the synthesized cells at the freeze, 31.6% with the cuts (own script); not measured after repair | r07, r09 synthesis |
 | Liberty models | within 10 ps of the routed macro | not built (`make views` and `make views-check` exist) | |
 | abutment | a copy and its mirror image abutted on their east edges pass DRC with no short across the seam | not run, no GDS (`make abutment` exists) | |
 
