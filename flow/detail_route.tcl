@@ -18,7 +18,7 @@ write_db $build/5_2_route_pass.odb
 
 # A diode moves wires, so each round of antenna repair routes again.
 set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+while {$rounds < $::env(ANTENNA_ROUNDS) && [check_antennas]} {
   repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \

@@ -42,6 +42,15 @@ proc remove_unloaded {net} {
   }
 }
 
+proc move_load {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+    remove_unloaded $old
+  }
+}
+
 proc order_chains_by_clock {report} {
   set block [ord::get_db_block]
   set chains [read_chain_report $report]
@@ -51,7 +60,6 @@ proc order_chains_by_clock {report} {
 
   set steps_before 0
   set steps_after 0
-  set removed 0
   foreach index [lsort -integer [dict keys $chains]] {
     set groups [dict create]
     set previous ""
@@ -73,22 +81,10 @@ proc order_chains_by_clock {report} {
     # The first flop keeps scan_in, since the first net met is its own.
     set driver [[[lindex $order 0] findITerm QN] getNet]
     foreach inst [lrange $order 1 end] {
-      set si [$inst findITerm SI]
-      set old [$si getNet]
-      if {$old ne $driver} {
-        $si disconnect
-        $si connect $driver
-        remove_unloaded $old
-      }
+      move_load [$inst findITerm SI] $driver
       set driver [[$inst findITerm QN] getNet]
     }
-    set buffer_input [[$block findInst "scan_out_buffer_$index"] findITerm A]
-    set old [$buffer_input getNet]
-    if {$old ne $driver} {
-      $buffer_input disconnect
-      $buffer_input connect $driver
-      remove_unloaded $old
-    }
+    move_load [[$block findInst "scan_out_buffer_$index"] findITerm A] $driver
     dict set chains $index $order
   }
   utl::info FLW 848 "scan chains reordered by clock net: $steps_before steps between clock nets before, $steps_after after"
