@@ -20,11 +20,13 @@ module ctx
   output logic              window_ready,
   output logic              sb_start_ready,
 
-  input  logic signed [4:0] row_read_row,
-  input  logic [2:0]        row_read_x,
+  input  logic [9:0]        row_read_select,   // rows -3 to 6, one-hot
+  input  logic [7:0]        row_read_shift,    // block column x, one-hot (output i is column x + i - 1)
+  input  logic [7:0]        row_end_select,    // column x + w (1 to 8), one-hot
   output record_t [9:0]     row_read_data,
-  input  logic signed [4:0] col_read_col,
-  input  logic [2:0]        col_read_y,
+  output record_t           row_end_data,
+  input  logic [9:0]        col_read_select,   // columns -3 to 6, one-hot
+  input  logic [7:0]        col_read_shift,    // block row y, one-hot (output i is row y + i)
   output record_t [7:0]     col_read_data,
 
   output logic [1:0]        above_ce,
@@ -368,24 +370,22 @@ module ctx
 
   // ROW READ PORT
 
+  // The selects are one-hot, so every multiplexer is a flat AND-OR.
   cell_t [9:0] row_cells;   // columns -1 to 8 of the selected row
 
   always_comb begin
     row_cells = '0;
-    if (row_read_row >= 5'sd0 && row_read_row <= 5'sd6) begin
-      row_cells[0] = left_window[row_read_row[2:0]][2];
+    for (int select = 0; select < 3; select++) begin
       for (int column = 0; column < 8; column++) begin
-        row_cells[column + 1] = superblock[row_read_row[2:0]][column];
+        row_cells[column + 1] = row_cells[column + 1] | (row_read_select[select] ? above_window[2 - select][column] : '0);
       end
-    end else if (row_read_row == -5'sd1) begin
-      row_cells[0] = corner;
+    end
+    row_cells[0] = row_read_select[2] ? corner : '0;
+    row_cells[9] = row_read_select[2] ? top_right : '0;
+    for (int row = 0; row < 7; row++) begin
+      row_cells[0] = row_cells[0] | (row_read_select[row + 3] ? left_window[row][2] : '0);
       for (int column = 0; column < 8; column++) begin
-        row_cells[column + 1] = above_window[0][column];
-      end
-      row_cells[9] = top_right;
-    end else if (row_read_row == -5'sd2 || row_read_row == -5'sd3) begin
-      for (int column = 0; column < 8; column++) begin
-        row_cells[column + 1] = above_window[2'(-row_read_row - 5'sd1)][column];
+        row_cells[column + 1] = row_cells[column + 1] | (row_read_select[row + 3] ? superblock[row][column] : '0);
       end
     end
   end
@@ -393,9 +393,15 @@ module ctx
   always_comb begin
     for (int index = 0; index < 10; index++) begin
       row_read_data[index] = '0;
-      if (4'(row_read_x) + 4'(index) <= 4'd9) begin
-        row_read_data[index] = {2'b00, row_cells[4'(row_read_x) + 4'(index)]};
+      for (int shift = 0; shift < 8; shift++) begin
+        if (shift + index <= 9) begin
+          row_read_data[index] = row_read_data[index] | (row_read_shift[shift] ? {2'b00, row_cells[shift + index]} : '0);
+        end
       end
+    end
+    row_end_data = '0;
+    for (int column = 1; column <= 8; column++) begin
+      row_end_data = row_end_data | (row_end_select[column - 1] ? {2'b00, row_cells[column + 1]} : '0);
     end
   end
 
@@ -404,12 +410,13 @@ module ctx
   cell_t [7:0] column_cells;   // rows 0 to 7 of the selected column
 
   always_comb begin
-    column_cells = '0;
     for (int row = 0; row < 8; row++) begin
-      if (col_read_col >= 5'sd0 && col_read_col <= 5'sd6) begin
-        column_cells[row] = superblock[row][col_read_col[2:0]];
-      end else if (col_read_col >= -5'sd3 && col_read_col <= -5'sd1) begin
-        column_cells[row] = left_window[row][2'(col_read_col + 5'sd3)];
+      column_cells[row] = '0;
+      for (int select = 0; select < 3; select++) begin
+        column_cells[row] = column_cells[row] | (col_read_select[select] ? left_window[row][select] : '0);
+      end
+      for (int column = 0; column < 7; column++) begin
+        column_cells[row] = column_cells[row] | (col_read_select[column + 3] ? superblock[row][column] : '0);
       end
     end
   end
@@ -417,8 +424,10 @@ module ctx
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       col_read_data[index] = '0;
-      if (4'(col_read_y) + 4'(index) <= 4'd7) begin
-        col_read_data[index] = {2'b00, column_cells[3'(4'(col_read_y) + 4'(index))]};
+      for (int shift = 0; shift < 8; shift++) begin
+        if (shift + index <= 7) begin
+          col_read_data[index] = col_read_data[index] | (col_read_shift[shift] ? {2'b00, column_cells[shift + index]} : '0);
+        end
       end
     end
   end

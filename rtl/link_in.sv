@@ -25,6 +25,12 @@ module link_in
   output logic [1:0]   desc_height,
   output logic         desc_top_right,
 
+  output logic [9:0]   row_read_select,
+  output logic [7:0]   row_read_shift,
+  output logic [7:0]   row_end_select,
+  output logic [9:0]   col_read_select,
+  output logic [7:0]   col_read_shift,
+
   output logic         wb_valid,
   output logic [5:0]   wb_x8,
   output logic [11:0]  wb_y8,
@@ -110,35 +116,13 @@ module link_in
 
   // DESCRIPTOR
 
-  logic [5:0]  held_x8;
-  logic [11:0] held_y8;
-  logic [1:0]  held_width;
-  logic [1:0]  held_height;
-  logic        held_top_right;
-
-  logic held_clock;
-
-  clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (beat_descriptor_q),
-    .test_enable (test_enable),
-    .gated_clk   (held_clock)
-  );
-
-  always_ff @(posedge held_clock) begin
-    held_x8 <= beat_q[69:64];
-    held_y8 <= beat_q[81:70];
-    held_height <= beat_q[83:82];
-    held_width <= beat_q[85:84];
-    held_top_right <= beat_q[86];
-  end
-
+  // Every reader of these fields qualifies them with desc_valid, so they come straight from the port register.
   assign desc_valid = beat_descriptor_q;
-  assign desc_x8 = beat_descriptor_q ? beat_q[69:64] : held_x8;
-  assign desc_y8 = beat_descriptor_q ? beat_q[81:70] : held_y8;
-  assign desc_height = beat_descriptor_q ? beat_q[83:82] : held_height;
-  assign desc_width = beat_descriptor_q ? beat_q[85:84] : held_width;
-  assign desc_top_right = beat_descriptor_q ? beat_q[86] : held_top_right;
+  assign desc_x8 = beat_q[69:64];
+  assign desc_y8 = beat_q[81:70];
+  assign desc_height = beat_q[83:82];
+  assign desc_width = beat_q[85:84];
+  assign desc_top_right = beat_q[86];
 
   // Age is 2 in a descriptor's cycle 2 and saturates at 31, the value reset loads.
   logic [4:0] descriptor_age;
@@ -156,6 +140,42 @@ module link_in
 
   assign descriptor_early = beat_descriptor_q || descriptor_age == 5'd2 || descriptor_age == 5'd3;
   assign front_busy = beat_descriptor_q || descriptor_age <= 5'd17;
+
+  // CONTEXT READ SELECTS
+
+  // A descriptor reads rows -1, -3 and -5 and columns -1, -3 and -5 of its block in cycles 1 to 3. The
+  // selects are decoded one-hot from every beat at the port and step outwards in cycles 1 and 2, so the
+  // context multiplexers are driven from flops.
+  logic [7:0] beat_x_one_hot;
+  logic [7:0] beat_y_one_hot;
+  logic [7:0] beat_end_one_hot;              // column x + w, 1 to 8
+  logic [4:0] beat_end_column;
+  logic       read_step;
+
+  assign beat_x_one_hot = 8'd1 << in_data[66:64];
+  assign beat_y_one_hot = 8'd1 << in_data[72:70];
+  assign beat_end_column = {2'b00, in_data[66:64]} + (5'd1 << in_data[85:84]);
+
+  always_comb begin
+    for (int column = 1; column <= 8; column++) begin
+      beat_end_one_hot[column - 1] = beat_end_column == 5'(column);
+    end
+  end
+
+  assign read_step = beat_descriptor_q || descriptor_age == 5'd2;
+
+  always_ff @(posedge clk) begin
+    row_end_select <= beat_end_one_hot;
+    if (read_step) begin
+      row_read_select <= row_read_select >> 1;
+      col_read_select <= col_read_select >> 1;
+    end else begin
+      row_read_select <= {beat_y_one_hot, 2'b00};
+      row_read_shift <= beat_x_one_hot;
+      col_read_select <= {beat_x_one_hot, 2'b00};
+      col_read_shift <= beat_y_one_hot;
+    end
+  end
 
   // QUEUE
 

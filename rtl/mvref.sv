@@ -86,6 +86,11 @@ module mvref
   logic [1:0]   desc_width;
   logic [1:0]   desc_height;
   logic         desc_top_right;
+  logic [9:0]   row_read_select;
+  logic [7:0]   row_read_shift;
+  logic [7:0]   row_end_select;
+  logic [9:0]   col_read_select;
+  logic [7:0]   col_read_shift;
   logic         wb_valid;
   logic [5:0]   wb_x8;
   logic [11:0]  wb_y8;
@@ -102,39 +107,44 @@ module mvref
   logic         swap_ready;
 
   link_in u_link_in (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .test_enable    (scan_en),
-    .in_valid       (in_valid),
-    .in_data        (in_data),
-    .in_ready       (in_ready),
-    .in_desc_ready  (in_desc_ready),
-    .config_valid   (config_valid),
-    .commit_hold    (commit_hold),
-    .window_ready   (window_ready),
-    .sb_start_ready (sb_start_ready),
-    .bank_free      (bank_free),
-    .front_busy     (front_busy),
-    .desc_valid     (desc_valid),
-    .desc_x8        (desc_x8),
-    .desc_y8        (desc_y8),
-    .desc_width     (desc_width),
-    .desc_height    (desc_height),
-    .desc_top_right (desc_top_right),
-    .wb_valid       (wb_valid),
-    .wb_x8          (wb_x8),
-    .wb_y8          (wb_y8),
-    .wb_width       (wb_width),
-    .wb_height      (wb_height),
-    .wb_record      (wb_record),
-    .sb_start_valid (sb_start_valid),
-    .sb_x8          (sb_x8),
-    .sb_y8          (sb_y8),
-    .load_valid     (load_valid),
-    .load_entries   (load_entries),
-    .load_ready     (load_ready),
-    .swap_valid     (swap_valid),
-    .swap_ready     (swap_ready)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
+    .in_valid        (in_valid),
+    .in_data         (in_data),
+    .in_ready        (in_ready),
+    .in_desc_ready   (in_desc_ready),
+    .config_valid    (config_valid),
+    .commit_hold     (commit_hold),
+    .window_ready    (window_ready),
+    .sb_start_ready  (sb_start_ready),
+    .bank_free       (bank_free),
+    .front_busy      (front_busy),
+    .desc_valid      (desc_valid),
+    .desc_x8         (desc_x8),
+    .desc_y8         (desc_y8),
+    .desc_width      (desc_width),
+    .desc_height     (desc_height),
+    .desc_top_right  (desc_top_right),
+    .row_read_select (row_read_select),
+    .row_read_shift  (row_read_shift),
+    .row_end_select  (row_end_select),
+    .col_read_select (col_read_select),
+    .col_read_shift  (col_read_shift),
+    .wb_valid        (wb_valid),
+    .wb_x8           (wb_x8),
+    .wb_y8           (wb_y8),
+    .wb_width        (wb_width),
+    .wb_height       (wb_height),
+    .wb_record       (wb_record),
+    .sb_start_valid  (sb_start_valid),
+    .sb_x8           (sb_x8),
+    .sb_y8           (sb_y8),
+    .load_valid      (load_valid),
+    .load_entries    (load_entries),
+    .load_ready      (load_ready),
+    .swap_valid      (swap_valid),
+    .swap_ready      (swap_ready)
   );
 
   // The copy may share its edge with a descriptor handshake, because no unit reads the
@@ -142,11 +152,8 @@ module mvref
   assign core_idle = !front_busy && !back_busy && !desc_valid;
 
   // CONTEXT
-  logic signed [4:0] row_read_row;
-  logic [2:0]        row_read_x;
   record_t [9:0]     row_read_data;
-  logic signed [4:0] col_read_col;
-  logic [2:0]        col_read_y;
+  record_t           row_end_data;
   record_t [7:0]     col_read_data;
   logic [1:0]        above_ce;
   logic [1:0]        above_we;
@@ -155,32 +162,34 @@ module mvref
   logic [1:0][63:0]  above_rdata;
 
   ctx u_ctx (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .test_enable    (scan_en),
-    .tile_cols      (core_config.tile_cols),
-    .wb_valid       (wb_valid),
-    .wb_x8          (wb_x8),
-    .wb_y8          (wb_y8),
-    .wb_width       (wb_width),
-    .wb_height      (wb_height),
-    .wb_record      (wb_record),
-    .sb_start_valid (sb_start_valid),
-    .sb_x8          (sb_x8),
-    .sb_y8          (sb_y8),
-    .window_ready   (window_ready),
-    .sb_start_ready (sb_start_ready),
-    .row_read_row   (row_read_row),
-    .row_read_x     (row_read_x),
-    .row_read_data  (row_read_data),
-    .col_read_col   (col_read_col),
-    .col_read_y     (col_read_y),
-    .col_read_data  (col_read_data),
-    .above_ce       (above_ce),
-    .above_we       (above_we),
-    .above_addr     (above_addr),
-    .above_wdata    (above_wdata),
-    .above_rdata    (above_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
+    .tile_cols       (core_config.tile_cols),
+    .wb_valid        (wb_valid),
+    .wb_x8           (wb_x8),
+    .wb_y8           (wb_y8),
+    .wb_width        (wb_width),
+    .wb_height       (wb_height),
+    .wb_record       (wb_record),
+    .sb_start_valid  (sb_start_valid),
+    .sb_x8           (sb_x8),
+    .sb_y8           (sb_y8),
+    .window_ready    (window_ready),
+    .sb_start_ready  (sb_start_ready),
+    .row_read_select (row_read_select),
+    .row_read_shift  (row_read_shift),
+    .row_end_select  (row_end_select),
+    .row_read_data   (row_read_data),
+    .row_end_data    (row_end_data),
+    .col_read_select (col_read_select),
+    .col_read_shift  (col_read_shift),
+    .col_read_data   (col_read_data),
+    .above_ce        (above_ce),
+    .above_we        (above_we),
+    .above_addr      (above_addr),
+    .above_wdata     (above_wdata),
+    .above_rdata     (above_rdata)
   );
 
   // ABOVE STORE
@@ -241,11 +250,8 @@ module mvref
     .desc_width       (desc_width),
     .desc_height      (desc_height),
     .desc_top_right   (desc_top_right),
-    .row_read_row     (row_read_row),
-    .row_read_x       (row_read_x),
     .row_read_data    (row_read_data),
-    .col_read_col     (col_read_col),
-    .col_read_y       (col_read_y),
+    .row_end_data     (row_end_data),
     .col_read_data    (col_read_data),
     .load_valid       (load_valid),
     .load_entries     (load_entries),

@@ -14,11 +14,8 @@ module scan
   input  logic [1:0]                   desc_height,
   input  logic                         desc_top_right,
 
-  output logic signed [4:0]            row_read_row,
-  output logic [2:0]                   row_read_x,
   input  record_t [9:0]                row_read_data,
-  output logic signed [4:0]            col_read_col,
-  output logic [2:0]                   col_read_y,
+  input  record_t                      row_end_data,
   input  record_t [7:0]                col_read_data,
 
   input  logic                         load_valid,
@@ -418,26 +415,7 @@ module scan
     end
   end
 
-  // CONTEXT READS
-
-  always_comb begin
-    if (desc_valid) begin
-      row_read_row = $signed({2'b00, desc_y8[2:0]}) - 5'sd1;
-      row_read_x = desc_x8[2:0];
-      col_read_col = $signed({2'b00, desc_x8[2:0]}) - 5'sd1;
-      col_read_y = desc_y8[2:0];
-    end else if (phase[2]) begin
-      row_read_row = $signed({2'b00, block_row}) - 5'sd2;
-      row_read_x = block_column;
-      col_read_col = $signed({2'b00, block_column}) - 5'sd2;
-      col_read_y = block_row;
-    end else begin
-      row_read_row = $signed({2'b00, block_row}) - 5'sd3;
-      row_read_x = block_column;
-      col_read_col = $signed({2'b00, block_column}) - 5'sd3;
-      col_read_y = block_row;
-    end
-  end
+  // CONTEXT CAPTURE
 
   record_t [7:0]      above_row;       // (y-1, x+i)
   record_t [7:0]      left_column;     // (y+i, x-1)
@@ -452,7 +430,7 @@ module scan
       left_column[index] <= col_read_data[index];
     end
     top_left <= row_read_data[0];
-    top_right <= row_read_data[(4'd1 << desc_width) + 4'd1];
+    top_right <= row_end_data;
   end
 
   for (genvar distance = 0; distance < 2; distance++) begin : g_outer
