@@ -359,7 +359,6 @@ module scan
   logic [11:0] block_y8;
   logic [1:0]  block_width;
   logic [1:0]  block_height;
-  logic        block_top_right;
   plan_t       plan_q;
 
   plan_t start_plan;
@@ -380,7 +379,6 @@ module scan
     block_y8 <= desc_y8;
     block_width <= desc_width;
     block_height <= desc_height;
-    block_top_right <= desc_top_right;
     plan_q <= start_plan;
   end
 
@@ -458,130 +456,202 @@ module scan
 
   // SPATIAL GROUPS
 
-  // Row -1 and column -1 take every position, or every second one of a 64-pixel side. The choice is
-  // registered a cycle ahead, because its select drives four records.
-  logic [1:0] row_select;                    // [0] positions 0 to 3, [1] even positions, in phase 2
-  logic [1:0] column_select;                 // the same for column -1, in phase 3
+  // Row -1 leaves in cycle 2 straight from its capture. Every later group is laid out a cycle ahead into
+  // the group registers, so the wires to the stacks start at flops.
 
-  always_ff @(posedge clk) begin
+  // Slots inside the tile and the frame, registered in cycle 1
+  logic [3:0] row_slot_inside;               // row segments, by slot
+  logic [3:0] column_slot_inside;            // column segments, by slot
+  logic       top_right_inside;
+
+  always_ff @(posedge descriptor_clock) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      row_slot_inside[slot] <= columns_left > $signed({6'd0, desc_x8[2:0]} + {6'd0, slot_position(desc_width, slot)});
+      column_slot_inside[slot] <= rows_left > $signed({11'd0, desc_y8[2:0]} + {11'd0, slot_position(desc_height, slot)});
+    end
+    top_right_inside <= desc_top_right
+                     && desc_y8 != 12'd0
+                     && columns_left > $signed({6'd0, desc_x8[2:0]} + (9'd1 << desc_width));
+  end
+
+  // Row -1 and column -1 take every position, or every second one of a 64-pixel side. The choice is
+  // registered a cycle ahead. Each slot of row -1 has its own copy, because the records of row -1 pass
+  // the select on their way to the stacks.
+  logic [3:0][1:0] row_select;               // [0] positions 0 to 3, [1] even positions, in phase 2
+  logic [1:0]      column_select;            // the same for column -1, also in phase 2
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_select <= 2'b00;
-      column_select <= 2'b00;
+      row_select <= '0;
     end else begin
-      row_select <= {desc_valid && desc_width == 2'd3, desc_valid && desc_width != 2'd3};
-      column_select <= {phase[2] && block_height == 2'd3, phase[2] && block_height != 2'd3};
+      for (int slot = 0; slot < 4; slot++) begin
+        row_select[slot] <= {desc_valid && desc_width == 2'd3, desc_valid && desc_width != 2'd3};
+      end
     end
   end
 
-  logic               group_valid;
-  logic               group_column;
-  logic               group_point;
-  logic [1:0]         group_length;
-  logic [1:0]         group_distance;
-  record_t [3:0]      group_rec;
-  logic [3:0][1:0]    group_size;
-  logic [3:0]         group_inside;
-  segment_t           group_segment;
-  logic [3:0]         point_valid;
-  logic [2:0]         position;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_select <= 2'b00;
+    end else begin
+      column_select <= {desc_valid && desc_height == 2'd3, desc_valid && desc_height != 2'd3};
+    end
+  end
+
+  // Row -1
+  record_t [3:0]   row_rec;
+  logic [3:0][1:0] row_size;
+  segment_t        row_segment;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_row_slot
+    assign row_rec[slot] = (row_select[slot][0] ? above_row[slot] : '0)
+                         | (row_select[slot][1] ? above_row[2 * slot] : '0);
+    assign row_size[slot] = row_rec[slot].width;
+  end
+
+  assign row_segment = walk_segment(block_width, row_size, row_slot_inside & {4{above_inside[1]}});
+
+  // Later groups, one cycle ahead
+  logic            ahead_valid;
+  logic            ahead_column;
+  logic            ahead_point;
+  logic            ahead_point_valid;
+  logic [3:0]      ahead_available;
+  logic [1:0]      ahead_length;
+  record_t [3:0]   ahead_rec;
+  logic [3:0][1:0] ahead_size;
+  segment_t        ahead_segment;
+  logic [3:0][5:0] ahead_weight;
 
   always_comb begin
-    group_valid = 1'b1;
-    group_column = 1'b0;
-    group_point = 1'b0;
-    group_distance = 2'd1;
-    point_valid = 4'b0000;
+    ahead_valid = 1'b1;
+    ahead_column = 1'b0;
+    ahead_point = 1'b0;
+    ahead_point_valid = 1'b0;
+    ahead_available = 4'b0000;
     case (1'b1)
       phase[2]: begin
-        // row -1, set above
+        ahead_column = 1'b1;
+        ahead_available = column_slot_inside & {4{left_inside[1]}};
       end
       phase[3]: begin
-        group_column = 1'b1;
+        ahead_point = 1'b1;
+        ahead_point_valid = top_right_inside;
       end
-      phase[4]: begin
-        group_point = 1'b1;
-        point_valid[0] = block_top_right && above_inside[1] && column_inside[{1'b0, block_column} + width_cells];
+      phase[10]: begin
+        ahead_point = 1'b1;
+        ahead_point_valid = above_inside[1] && left_inside[1];
       end
       phase[11]: begin
-        group_point = 1'b1;
-        point_valid[0] = above_inside[1] && left_inside[1];
+        ahead_available = row_slot_inside & {4{above_inside[2]}};
       end
       phase[12]: begin
-        group_distance = 2'd2;
+        ahead_column = 1'b1;
+        ahead_available = column_slot_inside & {4{left_inside[2]}};
       end
       phase[13]: begin
-        group_column = 1'b1;
-        group_distance = 2'd2;
+        ahead_available = row_slot_inside & {4{above_inside[3]}};
       end
       phase[14]: begin
-        group_distance = 2'd3;
-      end
-      phase[15]: begin
-        group_column = 1'b1;
-        group_distance = 2'd3;
+        ahead_column = 1'b1;
+        ahead_available = column_slot_inside & {4{left_inside[3]}};
       end
       default: begin
-        group_valid = 1'b0;
+        ahead_valid = 1'b0;
       end
     endcase
 
     // The phases are one-hot, so the records are picked with a flat AND-OR rather than a priority chain.
     for (int slot = 0; slot < 4; slot++) begin
-      group_rec[slot] = (row_select[0] ? above_row[slot] : '0)
-                      | (row_select[1] ? above_row[2 * slot] : '0)
-                      | (column_select[0] ? left_column[slot] : '0)
+      ahead_rec[slot] = (column_select[0] ? left_column[slot] : '0)
                       | (column_select[1] ? left_column[2 * slot] : '0)
-                      | (phase[4] && slot == 0 ? top_right : '0)
-                      | (phase[11] && slot == 0 ? top_left : '0)
-                      | (phase[12] ? outer_row[0][slot] : '0)
-                      | (phase[13] ? outer_column[0][slot] : '0)
-                      | (phase[14] ? outer_row[1][slot] : '0)
-                      | (phase[15] ? outer_column[1][slot] : '0);
+                      | (phase[3] && slot == 0 ? top_right : '0)
+                      | (phase[10] && slot == 0 ? top_left : '0)
+                      | (phase[11] ? outer_row[0][slot] : '0)
+                      | (phase[12] ? outer_column[0][slot] : '0)
+                      | (phase[13] ? outer_row[1][slot] : '0)
+                      | (phase[14] ? outer_column[1][slot] : '0);
+      ahead_size[slot] = ahead_column ? ahead_rec[slot].height : ahead_rec[slot].width;
     end
-
-    group_length = group_column ? block_height : block_width;
-    for (int slot = 0; slot < 4; slot++) begin
-      position = slot_position(group_length, slot);
-      if (group_column) begin
-        group_size[slot] = group_rec[slot].height;
-        group_inside[slot] = left_inside[group_distance] && row_inside[{1'b0, block_row} + {1'b0, position}];
-      end else begin
-        group_size[slot] = group_rec[slot].width;
-        group_inside[slot] = above_inside[group_distance] && column_inside[{1'b0, block_column} + {1'b0, position}];
-      end
-    end
-    group_segment = walk_segment(group_length, group_size, group_inside);
+    ahead_length = ahead_column ? block_height : block_width;
+    ahead_segment = walk_segment(ahead_length, ahead_size, ahead_available);
+    ahead_weight = ahead_segment.weight;
   end
 
+  record_t [3:0]   group_rec_q;
+  logic [3:0]      group_valid_q;
+  logic [3:0][3:0] group_quarter_q;          // weight in units of 4, every weight being a multiple of 4
+  logic            group_column_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid_q <= 4'b0000;
+      group_column_q <= 1'b0;
+    end else begin
+      group_valid_q <= ahead_point ? {3'b000, ahead_point_valid} : ahead_segment.valid & {4{ahead_valid}};
+      group_column_q <= ahead_column;
+    end
+  end
+
+  logic [3:0][3:0] ahead_quarter;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_ahead_quarter
+    assign ahead_quarter[slot] = ahead_point ? 4'd1 : ahead_weight[slot][5:2];
+  end
+
+  always_ff @(posedge clk) begin
+    group_rec_q <= ahead_rec;
+    group_quarter_q <= ahead_quarter;
+  end
+
+  // Group of this cycle
+  record_t [3:0]   group_rec;
   logic [3:0]      slot_valid;
-  logic [3:0][5:0] slot_weight;
-  logic [3:0][3:0] slot_quarter;             // weight in units of 4, every weight being a multiple of 4
+  logic [3:0][3:0] slot_quarter;
+  logic            group_column;
 
-  assign slot_valid = group_point ? point_valid : group_segment.valid & {4{group_valid}};
-  assign slot_weight = group_point ? {4{6'd4}} : group_segment.weight;
-
-  for (genvar slot = 0; slot < 4; slot++) begin : g_quarter
-    assign slot_quarter[slot] = slot_weight[slot][5:2];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_group
+    assign group_rec[slot] = row_rec[slot] | group_rec_q[slot];
+    assign slot_quarter[slot] = phase[2] ? row_segment.weight[slot][5:2] : group_quarter_q[slot];
   end
+
+  assign slot_valid = (row_segment.valid & {4{phase[2]}}) | group_valid_q;
+  assign group_column = group_column_q;
 
   // MV PAIRS
 
-  // Every pair of slots compares both MVs of both records once, for all references.
-  logic [3:0] pair_equal [4][4];             // [slot][other][{slot MV, other MV}]
-  record_t    pair_first;
-  record_t    pair_second;
+  // Every pair of slots compares both MVs of both records once, for all references. A later group is
+  // compared a cycle ahead and the result registered. Row -1 compares its captured positions in both
+  // layouts and picks one, so no compare waits for the position select.
+  function automatic logic [3:0] compare_pair(input record_t first, input record_t second);
+    logic [3:0] equal;
+    equal[0] = {first.mv0_row, first.mv0_col} == {second.mv0_row, second.mv0_col};
+    equal[1] = {first.mv0_row, first.mv0_col} == {second.mv1_row, second.mv1_col};
+    equal[2] = {first.mv1_row, first.mv1_col} == {second.mv0_row, second.mv0_col};
+    equal[3] = {first.mv1_row, first.mv1_col} == {second.mv1_row, second.mv1_col};
+    return equal;
+  endfunction
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      pair_first = group_rec[slot];
-      for (int other = 0; other < 4; other++) begin
-        pair_second = group_rec[other];
-        pair_equal[slot][other][0] = {pair_first.mv0_row, pair_first.mv0_col} == {pair_second.mv0_row, pair_second.mv0_col};
-        pair_equal[slot][other][1] = {pair_first.mv0_row, pair_first.mv0_col} == {pair_second.mv1_row, pair_second.mv1_col};
-        pair_equal[slot][other][2] = {pair_first.mv1_row, pair_first.mv1_col} == {pair_second.mv0_row, pair_second.mv0_col};
-        pair_equal[slot][other][3] = {pair_first.mv1_row, pair_first.mv1_col} == {pair_second.mv1_row, pair_second.mv1_col};
-      end
+  // Pair (slot, other) with other below slot is entry slot * (slot - 1) / 2 + other. A cycle without a
+  // later group registers no match, because its zero records would all compare equal.
+  logic [5:0][3:0] ahead_pairs;
+  logic [5:0][3:0] group_pairs_q;
+  logic [5:0][3:0] row_pairs;
+  logic [5:0][3:0] pair_equal;               // [pair][{slot MV, other MV}]
+
+  for (genvar slot = 1; slot < 4; slot++) begin : g_pair_slot
+    for (genvar other = 0; other < slot; other++) begin : g_pair_other
+      localparam int PAIR = slot * (slot - 1) / 2 + other;
+
+      assign ahead_pairs[PAIR] = ahead_valid ? compare_pair(ahead_rec[slot], ahead_rec[other]) : 4'b0000;
+      assign row_pairs[PAIR] = (row_select[slot][0] ? compare_pair(above_row[slot], above_row[other]) : 4'b0000)
+                             | (row_select[slot][1] ? compare_pair(above_row[2 * slot], above_row[2 * other]) : 4'b0000);
+      assign pair_equal[PAIR] = row_pairs[PAIR] | group_pairs_q[PAIR];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group_pairs_q <= ahead_pairs;
   end
 
   // CANDIDATES BY REFERENCE
@@ -612,7 +682,7 @@ module scan
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
       for (genvar other = 0; other < 4; other++) begin : g_other
         if (other < slot) begin : g_earlier
-          assign same[slot][other] = carries[slot] && carries[other] && pair_equal[slot][other][{second[slot], second[other]}];
+          assign same[slot][other] = carries[slot] && carries[other] && pair_equal[slot * (slot - 1) / 2 + other][{second[slot], second[other]}];
         end else begin : g_later
           assign same[slot][other] = 1'b0;
         end
