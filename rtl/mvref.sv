@@ -230,6 +230,7 @@ module mvref
   logic [REFS-1:0]            sp_left;
   logic [REFS-1:0]            sp_newmv;
   logic                       sp_nearest_last;
+  logic                       sp_start;
   logic                       desc_start;
   logic                       stack_done;
   logic [5:0]                 info_x8;
@@ -276,6 +277,7 @@ module mvref
     .sp_left          (sp_left),
     .sp_newmv         (sp_newmv),
     .sp_nearest_last  (sp_nearest_last),
+    .sp_start         (sp_start),
     .desc_start       (desc_start),
     .stack_done       (stack_done),
     .info_x8          (info_x8),
@@ -343,7 +345,7 @@ module mvref
       .rst_n           (core_rst_n),
       .test_enable     (scan_en),
       .use_temporal    (core_config.use_temporal),
-      .desc_start      (desc_start),
+      .sp_start        (sp_start),
       .sp_valid        (sp_valid),
       .sp_row          (sp_row),
       .sp_col          (sp_col),

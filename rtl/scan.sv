@@ -44,6 +44,7 @@ module scan
   output logic [REFS-1:0]              sp_left,
   output logic [REFS-1:0]              sp_newmv,
   output logic                         sp_nearest_last,
+  output logic                         sp_start,
   output logic                         desc_start,
   output logic                         stack_done,
 
@@ -700,6 +701,7 @@ module scan
   end
 
   assign sp_nearest_last = phase[4];
+  assign sp_start = phase[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -9,10 +9,10 @@ module stack
   input  logic            test_enable,
   input  logic            use_temporal,
 
-  // Candidate groups of all references, of which this stack takes its own. The spatial group comes a
-  // cycle ahead of its merge.
+  // Candidate groups of all references, of which this stack takes its own. Every input is registered
+  // here, a cycle ahead of its merge.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                       desc_start,
+  input  logic                       sp_start,     // the first group of a descriptor merges in the next cycle
   input  logic [REFS-1:0][3:0]       sp_valid,     // slot carries a candidate of the reference
   input  logic [REFS-1:0][3:0][12:0] sp_row,
   input  logic [REFS-1:0][3:0][12:0] sp_col,
@@ -43,44 +43,54 @@ module stack
 
   localparam int INDEX = REFERENCE - 1;
 
+  // Spatial and temporal groups never arrive in the same cycle, and a slot without a candidate of either
+  // kind comes as a zero MV, so one register takes both.
+  (* keep *) logic start;                    // every stack keeps its own copy next to its merge
   logic [3:0]      spatial_valid;
-  mv_t [3:0]       spatial_mv;
   logic [3:0][3:0] spatial_weight;
   logic [3:0][3:0] spatial_pairs;
   logic            spatial_above;
   logic            spatial_left;
   logic            spatial_newmv;
   logic            nearest_last;             // the top-right group merges in this cycle
-  mv_t [3:0]       projected_mv;
+  logic            temporal_valid;
+  logic [3:0]      temporal_slot_valid;
+  logic [3:0]      temporal_first;
+  mv_t [3:0]       candidate_mv;
 
   always_ff @(posedge clk) begin
     spatial_weight <= sp_weight[INDEX];
     spatial_pairs <= sp_same[INDEX];
   end
 
-  // A slot without a spatial candidate holds a zero MV, so that the candidate select below is an OR.
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     always_ff @(posedge clk) begin
-      spatial_mv[slot].row <= sp_valid[INDEX][slot] ? $signed(sp_row[INDEX][slot]) : 16'sd0;
-      spatial_mv[slot].col <= sp_valid[INDEX][slot] ? $signed(sp_col[INDEX][slot]) : 16'sd0;
+      candidate_mv[slot].row <= (sp_valid[INDEX][slot] ? 16'($signed(sp_row[INDEX][slot])) : 16'sd0) | tp_mv[slot][INDEX].row;
+      candidate_mv[slot].col <= (sp_valid[INDEX][slot] ? 16'($signed(sp_col[INDEX][slot])) : 16'sd0) | tp_mv[slot][INDEX].col;
     end
-
-    assign projected_mv[slot] = tp_mv[slot][INDEX];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start <= 1'b0;
       spatial_valid <= 4'b0000;
       spatial_above <= 1'b0;
       spatial_left <= 1'b0;
       spatial_newmv <= 1'b0;
       nearest_last <= 1'b0;
+      temporal_valid <= 1'b0;
+      temporal_slot_valid <= 4'b0000;
+      temporal_first <= 4'b0000;
     end else begin
+      start <= sp_start;
       spatial_valid <= sp_valid[INDEX];
       spatial_above <= sp_above[INDEX];
       spatial_left <= sp_left[INDEX];
       spatial_newmv <= sp_newmv[INDEX];
       nearest_last <= sp_nearest_last;
+      temporal_valid <= tp_valid;
+      temporal_slot_valid <= tp_slot_valid;
+      temporal_first <= tp_first;
     end
   end
 
@@ -143,13 +153,13 @@ module stack
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      temporal[slot] = tp_valid && tp_slot_valid[slot];
+      temporal[slot] = temporal_valid && temporal_slot_valid[slot];
     end
 
     for (int slot = 0; slot < 4; slot++) begin
       spatial_same[slot] = spatial_pairs[slot];
       for (int other = 0; other < 4; other++) begin
-        temporal_same[slot][other] = other < slot && temporal[slot] && temporal[other] && projected_mv[slot] == projected_mv[other];
+        temporal_same[slot][other] = other < slot && temporal[slot] && temporal[other] && candidate_mv[slot] == candidate_mv[other];
       end
     end
 
@@ -171,17 +181,14 @@ module stack
 
   // CANDIDATES
 
-  // Spatial and temporal groups never arrive in the same cycle, so the registered spatial slot valid
-  // alone picks the source and the projected MV passes one gate.
+  // The registered spatial slot valid alone picks the group weight, because the kinds never meet.
   logic [3:0]      candidate_valid;
-  mv_t [3:0]       candidate_mv;
   logic [3:0]      head;                     // first slot of its group with this MV
   half_t [3:0]     group_weight;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       candidate_valid[slot] = spatial_valid[slot] || temporal[slot];
-      candidate_mv[slot] = spatial_mv[slot] | (spatial_valid[slot] ? '0 : projected_mv[slot]);
       head[slot] = spatial_head[slot] || temporal_head[slot];
       group_weight[slot] = spatial_valid[slot] ? spatial_group[slot] : temporal_group[slot];
     end
@@ -195,7 +202,7 @@ module stack
   logic [7:0]      hit [4];
   logic [3:0]      fresh;                    // head with an MV not yet in the stack
 
-  assign existing = desc_start ? 8'h00 : filled;
+  assign existing = start ? 8'h00 : filled;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -260,7 +267,7 @@ module stack
   half_t [7:0]     weight_half;
   logic [7:0]      next_filled;
 
-  assign merge = desc_start || spatial_valid != 4'b0000 || tp_valid;
+  assign merge = start || spatial_valid != 4'b0000 || temporal_valid;
   assign pending = pending_hits != '0;
 
   // Free entries take whatever lands on them, zero when nothing does, because entries beyond the count
@@ -294,7 +301,7 @@ module stack
   logic [3:0][3:0] moved_count;              // existing count plus 1 to 4, at most 8
   logic [3:0]      next_count;
 
-  assign existing_count = desc_start ? 4'd0 : entry_count;
+  assign existing_count = start ? 4'd0 : entry_count;
 
   always_comb begin
     case (fresh)
@@ -347,8 +354,8 @@ module stack
   logic next_left;
   logic nearest_pending;                     // the top-right group merged in the last cycle
 
-  assign next_above = !desc_start && found_above || spatial_above;
-  assign next_left = !desc_start && found_left || spatial_left;
+  assign next_above = !start && found_above || spatial_above;
+  assign next_left = !start && found_left || spatial_left;
 
   // The first sample decides the zero-MV context only when it is valid.
   logic [3:0] first_valid;
@@ -356,10 +363,10 @@ module stack
   mv_t        sample;
 
   always_comb begin
-    first_valid = tp_first & tp_slot_valid & {4{tp_valid}};
+    first_valid = temporal_first & temporal_slot_valid & {4{temporal_valid}};
     first_far = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
-      sample = projected_mv[slot];
+      sample = candidate_mv[slot];
       if (first_valid[slot]) begin
         first_far = sample.row >= 16 || sample.row <= -16 || sample.col >= 16 || sample.col <= -16;
       end
@@ -389,7 +396,7 @@ module stack
         entry_count <= next_count;
         found_above <= next_above;
         found_left <= next_left;
-        newmv_seen <= !desc_start && newmv_seen || spatial_newmv;
+        newmv_seen <= !start && newmv_seen || spatial_newmv;
         total_matches <= {1'b0, next_above} + {1'b0, next_left};
       end
       if (nearest_pending) begin
@@ -399,7 +406,7 @@ module stack
       end
       if (|first_valid) begin
         zero_ctx <= first_far;
-      end else if (desc_start) begin
+      end else if (start) begin
         zero_ctx <= use_temporal;
       end
     end

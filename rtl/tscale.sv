@@ -410,6 +410,10 @@ module tscale
 
   // STAGE 3: FINAL SUM, CLAMP AND PRECISION
 
+  // The stage 3 register is in each stack, next to the merge that reads it, so the wire to the stacks
+  // ends at a flop. A slot without a valid entry gives a zero MV, which the stack ORs with its spatial
+  // candidates.
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_stage3
     logic force_integer;
     logic allow_high_precision;
@@ -436,23 +440,13 @@ module tscale
       assign row_total = {row_words.sum, 1'b1} + {row_words.carry, row_carry};
       assign col_total = {col_words.sum, 1'b1} + {col_words.carry, col_carry};
 
-      always_ff @(posedge clk) begin
-        tp_mv[slot][reference].row <= lower_precision(row_total[19:1], force_integer, allow_high_precision);
-        tp_mv[slot][reference].col <= lower_precision(col_total[19:1], force_integer, allow_high_precision);
-      end
+      assign tp_mv[slot][reference].row = stage2_slot_valid[slot] ? lower_precision(row_total[19:1], force_integer, allow_high_precision) : '0;
+      assign tp_mv[slot][reference].col = stage2_slot_valid[slot] ? lower_precision(col_total[19:1], force_integer, allow_high_precision) : '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tp_valid <= 1'b0;
-      tp_slot_valid <= '0;
-      tp_first <= '0;
-    end else begin
-      tp_valid <= stage2_valid;
-      tp_slot_valid <= stage2_slot_valid;
-      tp_first <= stage2_first;
-    end
-  end
+  assign tp_valid = stage2_valid;
+  assign tp_slot_valid = stage2_slot_valid;
+  assign tp_first = stage2_first;
 
 endmodule
