@@ -98,7 +98,7 @@ Descriptors enter at the north edge and lists leave at the south. The units foll
    * - unit
      - job
    * - ``link_in``
-     - input registers, beat decode, the two readies, admission, ordering of write-backs behind descriptors, load buffer
+     - input registers, beat decode, context read selects, the two readies, admission, ordering of write-backs behind descriptors, load buffer
    * - ``ctx``
      - superblock context in flops, above-store prefetch and write-back, two read ports (a row and a column a cycle)
    * - ``scan``
@@ -106,7 +106,7 @@ Descriptors enter at the north edge and lists leave at the south. The units foll
    * - ``tscale``
      - projection of up to four field entries a cycle to all seven distances, precision lowering
    * - ``stack`` x7
-     - input register of its reference's spatial group, merge of up to four candidates a cycle, weights, found flags, ``numNearest``, ``numNew``
+     - input register of its reference's spatial and temporal groups, merge of up to four candidates a cycle, weights, found flags, ``numNearest``, ``numNew``
    * - ``sort``
      - sorted buffer of two banks, ranks, extra search, mode and DRL contexts, clamps, mode and NEWMV rates, one reference at a time
    * - ``cost_lane`` x4
@@ -155,7 +155,7 @@ Cycle 0 ends with a descriptor's handshake, and cycle k is the k-th cycle after 
    * - 24 to 34
      - the six other lists, one every two cycles
 
-A spatial group leaves ``scan`` in the cycle before its merge, already decoded for each reference: the candidate MV of every slot, its weight, and which earlier slots carry the same MV. Each stack registers its own reference's copy, so the seven copies sit next to their stacks and the merge cycle keeps only the compare with the entries, the placement and the weight sum. Temporal groups come straight from the ``tscale`` output registers in their merge cycle. The weight that temporal candidates add to entries already in the stack (2 each) is held for one cycle and added with the next group. The cycle after the last temporal group (cycle 12 at the latest) never brings temporal candidates, so every weight is complete at the copy in cycle 17.
+A spatial group leaves ``scan`` in the cycle before its merge, already decoded for each reference: the candidate MV of every slot, its weight, and which earlier slots carry the same MV. Each stack registers its own reference's copy, so the seven copies sit next to their stacks and the merge cycle keeps only the compare with the entries, the placement and the weight sum. Row -1 is decoded from its captured records, and every later spatial group is laid out and its MV pairs compared a cycle earlier still, in registers of ``scan``. Temporal groups leave the last stage of ``tscale`` unregistered in the cycle before their merge and are registered in the same stack register, because a cycle never carries both kinds. Every control signal of the merge (the start of a descriptor among them) also comes from a register in the stack, so no path crosses from ``scan`` or ``tscale`` into the merge logic. The weight that temporal candidates add to entries already in the stack (2 each) is held for one cycle and added with the next group. The cycle after the last temporal group (cycle 12 at the latest) never brings temporal candidates, so every weight is complete at the copy in cycle 17.
 
 The latency is 22 cycles against the specification's 24. A descriptor holds the stacks for cycles 3 to 16 (14 cycles) and the lanes for 14 cycles, so descriptors are admitted 14 cycles apart and a list leaves every two cycles. The sorted buffer has two banks because the next descriptor's copy (its cycle 17) falls inside the lanes' reading of the previous one.
 
@@ -255,6 +255,8 @@ Context
 ^^^^^^^
 
 ``ctx`` keeps the records of the current superblock at every 8x8 cell (64 records), so trial write-backs during a partition search can be replaced by the final ones. Around it, the left window (columns -3 to -1 of rows 0 to 7, from the left superblock) and the above window (rows -3 to -1 of columns 0 to 7, the top-left corner cell and the top-right cell of row -1) complete the cells that a block can read. The above windows come from the above store, two SRAMs holding even and odd 8x8 columns: address ``{row select, column >> 1}`` with row select 0, 1, 2 for rows -1, -2, -3 of the superblock row. At a superblock start beat the current superblock's columns 5 to 7 become the left window, its rows 5 to 7 go to a write buffer, and the prefetched window becomes active. The above store then sees the write buffer's 24 records (12 cycles, both SRAMs) and the prefetch of the next superblock's window in raster order (13 cycles). The top-left corner of the next window is row -1 of the current window's column 7, so the prefetch never reads a column that the write-back is about to change. A new superblock row's first window depends on the first two superblocks of the row above, which are written back by then when the tile is at least three superblocks wide.
+
+A descriptor reads rows -1, -3 and -5 and columns -1, -3 and -5 of its block in cycles 1 to 3, one row and one column a cycle. The read selects are one-hot. ``link_in`` decodes them from every beat at the port and steps them outwards in a descriptor's cycles 1 and 2, so the read multiplexers of ``ctx`` start at flops and hold no arithmetic. A separate one-hot column select picks the top-right cell of row -1 in cycle 1.
 
 Memories
 --------
