@@ -43,9 +43,7 @@ module stack
 
   localparam int INDEX = REFERENCE - 1;
 
-  // Spatial and temporal groups never arrive in the same cycle, and a slot without a candidate of either
-  // kind comes as a zero MV, so one register takes both.
-  (* keep *) logic start;                    // every stack keeps its own copy next to its merge
+  logic            start;                    // the first group of a descriptor merges in this cycle
   logic [3:0]      spatial_valid;
   logic [3:0][3:0] spatial_weight;
   logic [3:0][3:0] spatial_pairs;
@@ -63,6 +61,8 @@ module stack
     spatial_pairs <= sp_same[INDEX];
   end
 
+  // Spatial and temporal groups never arrive in the same cycle, and a slot without a candidate of either
+  // kind comes as a zero MV, so one register takes both.
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     always_ff @(posedge clk) begin
       candidate_mv[slot].row <= (sp_valid[INDEX][slot] ? 16'($signed(sp_row[INDEX][slot])) : 16'sd0) | tp_mv[slot][INDEX].row;
@@ -70,27 +70,35 @@ module stack
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The control flops below have the same inputs in every stack. Each stack keeps its own copies next to
+  // its merge, which synthesis must not share between stacks.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       start <= 1'b0;
-      spatial_valid <= 4'b0000;
-      spatial_above <= 1'b0;
-      spatial_left <= 1'b0;
-      spatial_newmv <= 1'b0;
       nearest_last <= 1'b0;
       temporal_valid <= 1'b0;
       temporal_slot_valid <= 4'b0000;
       temporal_first <= 4'b0000;
     end else begin
       start <= sp_start;
-      spatial_valid <= sp_valid[INDEX];
-      spatial_above <= sp_above[INDEX];
-      spatial_left <= sp_left[INDEX];
-      spatial_newmv <= sp_newmv[INDEX];
       nearest_last <= sp_nearest_last;
       temporal_valid <= tp_valid;
       temporal_slot_valid <= tp_slot_valid;
       temporal_first <= tp_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spatial_valid <= 4'b0000;
+      spatial_above <= 1'b0;
+      spatial_left <= 1'b0;
+      spatial_newmv <= 1'b0;
+    end else begin
+      spatial_valid <= sp_valid[INDEX];
+      spatial_above <= sp_above[INDEX];
+      spatial_left <= sp_left[INDEX];
+      spatial_newmv <= sp_newmv[INDEX];
     end
   end
 
