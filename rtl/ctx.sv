@@ -21,13 +21,13 @@ module ctx
   output logic              sb_start_ready,
 
   input  logic [9:0]        row_read_select,   // rows -3 to 6, one-hot
-  input  logic [7:0]        row_read_shift,    // block column x, one-hot (output i is column x + i - 1)
+  input  logic [7:0]        row_read_shift,    // block column x, one-hot
   input  logic [7:0]        row_end_select,    // column x + w (1 to 8), one-hot
-  output record_t [9:0]     row_read_data,
+  output record_t [8:0]     row_read_data,     // columns x - 1 to x + 7
   output record_t           row_end_data,
   input  logic [9:0]        col_read_select,   // columns -3 to 6, one-hot
-  input  logic [7:0]        col_read_shift,    // block row y, one-hot (output i is row y + i)
-  output record_t [7:0]     col_read_data,
+  input  logic [7:0]        col_read_shift,    // block row y, one-hot
+  output record_t [7:0]     col_read_data,     // rows y to y + 7
 
   output logic [1:0]        above_ce,
   output logic [1:0]        above_we,
@@ -391,7 +391,7 @@ module ctx
   end
 
   always_comb begin
-    for (int index = 0; index < 10; index++) begin
+    for (int index = 0; index < 9; index++) begin
       row_read_data[index] = '0;
       for (int shift = 0; shift < 8; shift++) begin
         if (shift + index <= 9) begin

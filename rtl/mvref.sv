@@ -152,7 +152,7 @@ module mvref
   assign core_idle = !front_busy && !back_busy && !desc_valid;
 
   // CONTEXT
-  record_t [9:0]     row_read_data;
+  record_t [8:0]     row_read_data;
   record_t           row_end_data;
   record_t [7:0]     col_read_data;
   logic [1:0]        above_ce;

@@ -14,7 +14,7 @@ module scan
   input  logic [1:0]                   desc_height,
   input  logic                         desc_top_right,
 
-  input  record_t [9:0]                row_read_data,
+  input  record_t [8:0]                row_read_data,
   input  record_t                      row_end_data,
   input  record_t [7:0]                col_read_data,
 
