@@ -4,6 +4,7 @@ module link_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,     // the same reset, for the ready outputs alone
   input  logic         test_enable,
 
   input  logic         in_valid,
@@ -284,7 +285,7 @@ module link_in
     end
   end
 
-  assign in_ready = in_ready_q && rst_n;
-  assign in_desc_ready = in_desc_ready_q && rst_n;
+  assign in_ready = in_ready_q && port_rst_n;
+  assign in_desc_ready = in_desc_ready_q && port_rst_n;
 
 endmodule

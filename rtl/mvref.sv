@@ -31,18 +31,22 @@ module mvref
 
   // RESETS
   logic core_rst_n;
+  logic core_port_rst_n;
   logic apb_rst_n;
+  logic apb_port_rst_n;
 
   reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .rst_out_n  (core_rst_n),
+    .port_rst_n (core_port_rst_n)
   );
 
   reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .rst_in_n  (presetn),
-    .rst_out_n (apb_rst_n)
+    .clk        (pclk),
+    .rst_in_n   (presetn),
+    .rst_out_n  (apb_rst_n),
+    .port_rst_n (apb_port_rst_n)
   );
 
   // REGISTERS AND COMMIT
@@ -72,7 +76,7 @@ module mvref
     .commit_hold    (commit_hold)
   );
 
-  assign apb_pready = apb_pready_raw && apb_rst_n;
+  assign apb_pready = apb_pready_raw && apb_port_rst_n;
 
   // INPUT LINK
   logic         window_ready;
@@ -109,6 +113,7 @@ module mvref
   link_in u_link_in (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (core_port_rst_n),
     .test_enable     (scan_en),
     .in_valid        (in_valid),
     .in_data         (in_data),
