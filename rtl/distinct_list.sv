@@ -6,14 +6,42 @@ module distinct_list
   input  logic            rst_n,
   input  logic            clear,
   input  logic [1:0]      in_valid,
-  input  mv_t [1:0]       in_mv,
+  input  mv_t [1:0]       in_mv,             // before the sign of in_negate is applied
+  input  logic [1:0]      in_negate,
   input  logic [3:0]      in_tag,
   output mv_t [2:0]       list_mv,
   output logic [2:0][3:0] list_tag,
   output logic [1:0]      list_count
 );
 
+  typedef logic [$bits(mv_t) / 2 - 1:0] component_t;
+
+  // An incoming MV is compared before it is negated. A negated one matches when its sum with
+  // the other MV is zero, which is checked bit by bit without a carry chain: the sum of a and b
+  // is zero exactly when bit 0 of a ^ b is clear and every higher bit of a ^ b equals the OR of
+  // a and b one bit below.
+  function automatic logic sum_zero(input component_t first, input component_t second);
+    component_t carry_in;
+    carry_in = {(first[$bits(component_t)-2:0] | second[$bits(component_t)-2:0]), 1'b0};
+    return ((first ^ second) ^ carry_in) == '0;
+  endfunction
+
+  function automatic logic same(input mv_t value, input logic negate, input mv_t other);
+    if (negate) begin
+      return sum_zero(value.row, other.row) && sum_zero(value.col, other.col);
+    end
+    return value == other;
+  endfunction
+
+  function automatic mv_t oriented(input mv_t value, input logic negate);
+    mv_t result;
+    result.row = negate ? -value.row : value.row;
+    result.col = negate ? -value.col : value.col;
+    return result;
+  endfunction
+
   logic [1:0] listed;
+  logic       pair_same;
   logic       first_new;
   logic       second_new;
   logic [2:0] first_place;
@@ -23,13 +51,14 @@ module distinct_list
     for (int value = 0; value < 2; value++) begin
       listed[value] = 1'b0;
       for (int index = 0; index < 3; index++) begin
-        if (2'(index) < list_count && in_mv[value] == list_mv[index]) begin
+        if (2'(index) < list_count && same(in_mv[value], in_negate[value], list_mv[index])) begin
           listed[value] = 1'b1;
         end
       end
     end
+    pair_same = same(in_mv[1], in_negate[1] ^ in_negate[0], in_mv[0]);
     first_new = in_valid[0] && !listed[0];
-    second_new = in_valid[1] && !listed[1] && !(in_valid[0] && in_mv[1] == in_mv[0]);
+    second_new = in_valid[1] && !listed[1] && !(in_valid[0] && pair_same);
     first_place = 3'd0;
     second_place = 3'd0;
     for (int index = 0; index < 3; index++) begin
@@ -41,10 +70,10 @@ module distinct_list
   always_ff @(posedge clk) begin
     for (int index = 0; index < 3; index++) begin
       if (first_place[index]) begin
-        list_mv[index] <= in_mv[0];
+        list_mv[index] <= oriented(in_mv[0], in_negate[0]);
         list_tag[index] <= in_tag;
       end else if (second_place[index]) begin
-        list_mv[index] <= in_mv[1];
+        list_mv[index] <= oriented(in_mv[1], in_negate[1]);
         list_tag[index] <= in_tag;
       end
     end

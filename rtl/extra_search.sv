@@ -28,8 +28,7 @@ module extra_search
   typedef logic signed [$bits(mv_t) / 2 - 1:0] component_t;
 
   typedef struct packed {
-    logic [1:0]               valid;         // the first and second reference are not intra
-    logic [1:0]               negate;        // their sign bias
+    logic [4:0]               ref_code;
     logic signed [1:0][12:0]  row;
     logic signed [1:0][12:0]  col;
     logic [1:0]               size;          // width above, height on the left
@@ -37,15 +36,10 @@ module extra_search
 
   // CAPTURE
 
-  // The references of a cell are decoded as it is captured, which keeps the decode and the sign
-  // bias lookup out of the walk.
-  function automatic cell_t prepare(input record_t neighbor, input logic [1:0] size, input logic [REFS:0] bias);
-    logic [2:0] first;
-    logic [2:0] second;
-    first = first_ref(neighbor.ref_code);
-    second = second_ref(neighbor.ref_code);
-    return {second != 3'd0, first != 3'd0, bias[second], bias[first],
-            neighbor.mv1_row, neighbor.mv0_row, neighbor.mv1_col, neighbor.mv0_col, size};
+  // The records arrive late in the cycle, so they are captured as they are and decoded in
+  // the walk.
+  function automatic cell_t capture(input record_t neighbor, input logic [1:0] size);
+    return {neighbor.ref_code, neighbor.mv1_row, neighbor.mv0_row, neighbor.mv1_col, neighbor.mv0_col, size};
   endfunction
 
   cell_t [7:0] above;
@@ -62,8 +56,8 @@ module extra_search
 
   for (genvar index = 0; index < 8; index++) begin : g_capture
     always_ff @(posedge capture_clk) begin
-      above[index] <= prepare(info_above[index], info_above[index].width, {sign_bias, 1'b0});
-      left[index] <= prepare(info_left[index], info_left[index].height, {sign_bias, 1'b0});
+      above[index] <= capture(info_above[index], info_above[index].width);
+      left[index] <= capture(info_left[index], info_left[index].height);
     end
   end
 
@@ -73,25 +67,32 @@ module extra_search
 
   // CANDIDATES OF ONE CELL
 
-  function automatic mv_t oriented(input logic signed [12:0] row, input logic signed [12:0] col,
-                                   input logic negate);
-    mv_t value;
-    value.row = negate ? -component_t'(row) : component_t'(row);
-    value.col = negate ? -component_t'(col) : component_t'(col);
-    return value;
+  // The MVs of a cell leave as they are, with the sign bias of their references beside them.
+  // The lists apply the sign.
+  function automatic component_t widen(input logic signed [12:0] value);
+    return component_t'(value);
   endfunction
 
   function automatic mv_t [1:0] cell_mv(input cell_t neighbor);
     mv_t [1:0] value;
-    value[0] = oriented(neighbor.row[0], neighbor.col[0], neighbor.negate[0]);
-    value[1] = oriented(neighbor.row[1], neighbor.col[1], neighbor.negate[1]);
+    value[0] = {widen(neighbor.row[0]), widen(neighbor.col[0])};
+    value[1] = {widen(neighbor.row[1]), widen(neighbor.col[1])};
     return value;
+  endfunction
+
+  function automatic logic [1:0] cell_negate(input cell_t neighbor, input logic [REFS:0] bias);
+    return {bias[second_ref(neighbor.ref_code)], bias[first_ref(neighbor.ref_code)]};
+  endfunction
+
+  function automatic logic [1:0] cell_valid(input cell_t neighbor);
+    return {second_ref(neighbor.ref_code) != 3'd0, first_ref(neighbor.ref_code) != 3'd0};
   endfunction
 
   // WALKS
 
   // Row -1 and column -1 are walked side by side, one cell a cycle each, and the column's
-  // list is then appended to the row's.
+  // list is then appended to the row's. Each walk picks a cell and decodes its references in
+  // one cycle and adds its MVs to its list in the next.
   logic [3:0] row_index;
   logic [3:0] column_index;
   logic       row_walk;
@@ -110,35 +111,69 @@ module extra_search
   assign row_next = row_index + (4'd1 << row_cell.size);
   assign column_next = column_index + (4'd1 << column_cell.size);
 
-  // LISTS
+  // PICKED CELLS
 
   mv_t [2:0]       column_mv;
   logic [2:0][3:0] column_tag;
   logic [1:0]      column_count;
-  logic [2:0][3:0] row_tag;
   logic [1:0]      row_valid_in;
   mv_t [1:0]       row_mv_in;
+  logic [1:0]      row_negate_in;
   logic [3:0]      row_tag_in;
+  logic [1:0]      row_valid_q;
+  mv_t [1:0]       row_mv_q;
+  logic [1:0]      row_negate_q;
+  logic [3:0]      row_tag_q;
+  logic [1:0]      column_valid_q;
+  mv_t [1:0]       column_mv_q;
+  logic [1:0]      column_negate_q;
+  logic [2:0]      column_tag_q;
 
   always_comb begin
     if (appending) begin
       row_valid_in = {1'b0, append_index < column_count};
       row_mv_in = {column_mv[append_index], column_mv[append_index]};
+      row_negate_in = 2'b00;
       row_tag_in = column_tag[append_index];
     end else begin
-      row_valid_in = row_walk ? row_cell.valid : 2'b00;
+      row_valid_in = row_walk ? cell_valid(row_cell) : 2'b00;
       row_mv_in = cell_mv(row_cell);
+      row_negate_in = cell_negate(row_cell, {sign_bias, 1'b0});
       row_tag_in = {1'b0, row_index[2:0]};
     end
   end
+
+  always_ff @(posedge clk) begin
+    row_mv_q <= row_mv_in;
+    row_negate_q <= row_negate_in;
+    row_tag_q <= row_tag_in;
+    column_mv_q <= cell_mv(column_cell);
+    column_negate_q <= cell_negate(column_cell, {sign_bias, 1'b0});
+    column_tag_q <= column_index[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || desc_start) begin
+      row_valid_q <= 2'b00;
+      column_valid_q <= 2'b00;
+    end else begin
+      row_valid_q <= row_valid_in;
+      column_valid_q <= column_walk ? cell_valid(column_cell) : 2'b00;
+    end
+  end
+
+  // LISTS
+
+  logic [2:0][3:0] row_tag;
 
   distinct_list u_row_list (
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (desc_start),
-    .in_valid   (row_valid_in),
-    .in_mv      (row_mv_in),
-    .in_tag     (row_tag_in),
+    .in_valid   (row_valid_q),
+    .in_mv      (row_mv_q),
+    .in_negate  (row_negate_q),
+    .in_tag     (row_tag_q),
     .list_mv    (extra_mv),
     .list_tag   (row_tag),
     .list_count (extra_count)
@@ -148,9 +183,10 @@ module extra_search
     .clk        (clk),
     .rst_n      (rst_n),
     .clear      (desc_start),
-    .in_valid   (column_walk ? column_cell.valid : 2'b00),
-    .in_mv      (cell_mv(column_cell)),
-    .in_tag     ({1'b1, column_index[2:0]}),
+    .in_valid   (column_valid_q),
+    .in_mv      (column_mv_q),
+    .in_negate  (column_negate_q),
+    .in_tag     ({1'b1, column_tag_q}),
     .list_mv    (column_mv),
     .list_tag   (column_tag),
     .list_count (column_count)
@@ -161,6 +197,9 @@ module extra_search
 
   // CONTROL
 
+  // The append starts when both walks have picked their last cell, so its first pick comes
+  // after the column list is complete. With the longest walk of eight cells the row list is
+  // complete at the end of cycle 16 of the descriptor, ahead of the copy in cycle 17.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_index <= 4'd0;

@@ -170,7 +170,7 @@ module sort
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
-    .sign_bias     (cfg.sign_bias),
+    .sign_bias     (sign_bias),
     .desc_start    (desc_start),
     .info_width    (info_width),
     .info_height   (info_height),
