@@ -50,9 +50,9 @@ module sort
 );
 
   localparam int COMPONENT_BITS = $bits(mv_t) / 2;
-  localparam int COMPONENT_MAX = 2 ** (COMPONENT_BITS - 1) - 1;
 
   typedef logic signed [COMPONENT_BITS-1:0] component_t;
+  typedef logic signed [9:0]                cells_t;
 
   typedef struct packed {
     mv_t [7:0]       mv;
@@ -66,10 +66,10 @@ module sort
   } stack_state_t;
 
   typedef struct packed {
-    component_t         row_low;
-    component_t         row_high;
-    component_t         col_low;
-    component_t         col_high;
+    cells_t             row_low;
+    cells_t             row_high;
+    cells_t             col_low;
+    cells_t             col_high;
     mv_t [2:0]          extra_mv;
     logic [1:0]         extra_count;
     logic               extra_pair_01;
@@ -84,7 +84,7 @@ module sort
 
   // The rates, sign biases and frame geometry are copied next to their loads. The configuration
   // changes only while no descriptor is in flight, and the first read of a copy comes in the
-  // descriptor's cycle 4, so a copy one cycle behind is never stale when read.
+  // descriptor's cycle 3, so a copy one cycle behind is never stale when read.
   logic [RATES-1:0][11:0] rate_table;
   logic [REFS-1:0]        sign_bias;
   logic [8:0]             tile_col_start;
@@ -101,44 +101,48 @@ module sort
 
   // CLAMP BOUNDS OF THE NEXT BLOCK
 
-  // Every bound is 64 times a signed count of 8x8 cells. A count beyond -512..511 saturates to the
-  // range of an MV component, because such a bound clamps nothing.
-  function automatic component_t cell_bound(input logic signed [13:0] cells);
+  // A bound is kept as a signed count of 8x8 cells, saturated to -512..511, and the clamp
+  // scales it by 64. The top count stands for 32704 rather than the largest component. That
+  // changes no clamp, because no stack or extra MV exceeds 16384.
+  function automatic cells_t saturate(input logic signed [13:0] cells);
     if (cells > 14'sd511) begin
-      return component_t'(COMPONENT_MAX);
+      return cells_t'(511);
     end
     if (cells < -14'sd512) begin
-      return component_t'(-COMPONENT_MAX - 1);
+      return cells_t'(-512);
     end
-    return component_t'(cells) <<< 6;
+    return cells_t'(cells);
   endfunction
 
-  // The block is captured at desc_start and its bounds follow a cycle later.
-  logic [5:0]         block_x8;
-  logic [11:0]        block_y8;
-  logic [1:0]         block_width_code;
-  logic [1:0]         block_height_code;
-  logic               bounds_load;
-  logic signed [13:0] block_row;
-  logic signed [13:0] block_col;
-  logic signed [13:0] block_width;
+  // The sums are formed as the block is captured at desc_start, and saturated a cycle later.
   logic signed [13:0] block_height;
-  component_t         row_low;
-  component_t         row_high;
-  component_t         col_low;
-  component_t         col_high;
+  logic signed [13:0] block_width;
+  logic signed [13:0] block_col;
+  logic signed [13:0] row_low_sum;
+  logic signed [13:0] row_high_sum;
+  logic signed [13:0] col_low_sum;
+  logic signed [13:0] col_high_sum;
+  logic               bounds_load;
+  cells_t             row_low;
+  cells_t             row_high;
+  cells_t             col_low;
+  cells_t             col_high;
   mv_t [2:0]          extra_mv;
   logic [1:0]         extra_count;
   logic               extra_pair_01;
   logic               extra_pair_12;
   block_state_t       pending;
 
+  assign block_height = 14'sd1 <<< info_height;
+  assign block_width = 14'sd1 <<< info_width;
+  assign block_col = 14'(tile_col_start) + 14'(info_x8);
+
   always_ff @(posedge clk) begin
     if (desc_start) begin
-      block_x8 <= info_x8;
-      block_y8 <= info_y8;
-      block_width_code <= info_width;
-      block_height_code <= info_height;
+      row_low_sum <= -14'(info_y8) - block_height - 14'sd2;
+      row_high_sum <= 14'(frame_rows) - 14'(info_y8) + 14'sd2;
+      col_low_sum <= -block_col - block_width - 14'sd2;
+      col_high_sum <= 14'(frame_cols) - block_col + 14'sd2;
     end
   end
 
@@ -150,19 +154,12 @@ module sort
     end
   end
 
-  always_comb begin
-    block_row = 14'(block_y8);
-    block_col = 14'(tile_col_start) + 14'(block_x8);
-    block_width = 14'sd1 <<< block_width_code;
-    block_height = 14'sd1 <<< block_height_code;
-  end
-
   always_ff @(posedge clk) begin
     if (bounds_load) begin
-      row_low <= cell_bound(-block_row - block_height - 14'sd2);
-      row_high <= cell_bound(14'(frame_rows) - block_row + 14'sd2);
-      col_low <= cell_bound(-block_col - block_width - 14'sd2);
-      col_high <= cell_bound(14'(frame_cols) - block_col + 14'sd2);
+      row_low <= saturate(row_low_sum);
+      row_high <= saturate(row_high_sum);
+      col_low <= saturate(col_low_sum);
+      col_high <= saturate(col_high_sum);
     end
   end
 
@@ -345,9 +342,10 @@ module sort
   // Only LAST's list at the copy is read from the stacks. Whenever the issue points at a bank
   // that is not loaded yet, an issue can only happen through the bypass, so the source is picked
   // by registers and stack_done stays off the wide multiplexer. The one-hot select is registered
-  // from the next pointers and copied per slice, so no copy drives more than about 40 bits.
+  // from the next pointers and copied per slice, so no copy drives more than about 21 bits. Each
+  // copy holds the inverted select, so the flop's inverted output drives the multiplexer.
   localparam int LINES = 2 * REFS + 1;       // bank 0 LAST..ALTREF, bank 1 LAST..ALTREF, the stacks
-  localparam int STATE_SLICES = 8;
+  localparam int STATE_SLICES = 16;
   localparam int BLOCK_SLICES = 4;
 
   logic [LINES-1:0]                 next_select;
@@ -382,17 +380,20 @@ module sort
     localparam int LOW = slice * STATE_BITS / STATE_SLICES;
     localparam int HIGH = (slice + 1) * STATE_BITS / STATE_SLICES;
 
+    logic [LINES-1:0]                 select_n;
     logic [LINES-1:0]                 select;
     logic [LINES-1:0][HIGH-LOW-1:0]   masked;
     logic [HIGH-LOW-1:0]              merged;
 
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
-        select <= LINES'(1) << (LINES - 1);
+        select_n <= ~(LINES'(1) << (LINES - 1));
       end else begin
-        select <= next_select;
+        select_n <= ~next_select;
       end
     end
+
+    assign select = ~select_n;
 
     for (genvar line = 0; line < LINES; line++) begin : g_mask
       assign masked[line] = select[line] ? line_state[line][HIGH-1:LOW] : '0;
@@ -413,16 +414,19 @@ module sort
     localparam int LOW = slice * BLOCK_BITS / BLOCK_SLICES;
     localparam int HIGH = (slice + 1) * BLOCK_BITS / BLOCK_SLICES;
 
-    logic [2:0]              select;
+    logic [2:0]               select_n;
+    logic [2:0]               select;
     logic [2:0][HIGH-LOW-1:0] masked;
 
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
-        select <= 3'b100;
+        select_n <= 3'b011;
       end else begin
-        select <= {next_select[LINES - 1], |next_select[2 * REFS - 1:REFS], |next_select[REFS-1:0]};
+        select_n <= ~{next_select[LINES - 1], |next_select[2 * REFS - 1:REFS], |next_select[REFS-1:0]};
       end
     end
+
+    assign select = ~select_n;
 
     for (genvar line = 0; line < 3; line++) begin : g_mask
       assign masked[line] = select[line] ? line_block[line][HIGH-1:LOW] : '0;
@@ -435,12 +439,16 @@ module sort
   assign block = block_word;
   assign bias = sign_bias[issue_ref];
 
-  function automatic component_t clamp(input component_t value, input component_t low, input component_t high);
-    if (value < low) begin
-      return low;
+  // Bounds are multiples of 64, so a component is compared by its count of 64s, and only a
+  // count equal to the upper bound needs the low bits.
+  function automatic component_t clamp(input component_t value, input cells_t low, input cells_t high);
+    cells_t cells;
+    cells = value[COMPONENT_BITS-1:6];
+    if (cells < low) begin
+      return {low, 6'd0};
     end
-    if (value > high) begin
-      return high;
+    if (cells > high || (cells == high && value[5:0] != 6'd0)) begin
+      return {high, 6'd0};
     end
     return value;
   endfunction
@@ -450,6 +458,22 @@ module sort
     result.row = clamp(value.row, bounds.row_low, bounds.row_high);
     result.col = clamp(value.col, bounds.col_low, bounds.col_high);
     return result;
+  endfunction
+
+  // An MV equals the negation of another when their sum is zero, which is checked bit by bit
+  // without a carry chain: bit 0 of a ^ b is clear and every higher bit of a ^ b equals the
+  // OR of a and b one bit below.
+  function automatic logic sum_zero(input component_t first, input component_t second);
+    logic [COMPONENT_BITS-1:0] carry_in;
+    carry_in = {(first[COMPONENT_BITS-2:0] | second[COMPONENT_BITS-2:0]), 1'b0};
+    return ((first ^ second) ^ carry_in) == '0;
+  endfunction
+
+  function automatic logic same_oriented(input mv_t value, input logic negate, input mv_t other);
+    if (negate) begin
+      return sum_zero(value.row, other.row) && sum_zero(value.col, other.col);
+    end
+    return value == other;
   endfunction
 
   function automatic logic [2:0] count_ones(input logic [6:0] bits);
@@ -501,7 +525,7 @@ module sort
   logic       equal_first;
   logic       equal_second;
   logic       empty_stack;
-  mv_t [2:0]  short_mv;
+  logic       short_stack;
   logic [2:0] short_valid;
 
   for (genvar index = 0; index < 3; index++) begin : g_extra
@@ -513,8 +537,9 @@ module sort
 
   always_comb begin
     empty_stack = source.count == 4'd0;
-    equal_first = extra_known[0] && extra[0] == source.mv[0];
-    equal_second = extra_known[1] && extra[1] == source.mv[0];
+    short_stack = source.count < 4'd2;
+    equal_first = extra_known[0] && same_oriented(block.extra_mv[0], bias, source.mv[0]);
+    equal_second = extra_known[1] && same_oriented(block.extra_mv[1], bias, source.mv[0]);
     if (empty_stack) begin
       short_valid = {extra_known[2] && block.extra_pair_12, extra_known[1:0]};
     end else if (equal_first) begin
@@ -524,15 +549,36 @@ module sort
     end else begin
       short_valid = {extra_known[1] && block.extra_pair_01, extra_known[0], 1'b1};
     end
-    short_mv[0] = empty_stack ? extra_clamped[0] : clamped[0];
-    short_mv[1] = empty_stack || equal_first ? extra_clamped[1] : extra_clamped[0];
-    short_mv[2] = empty_stack || equal_first || equal_second ? extra_clamped[2] : extra_clamped[1];
+  end
+
+  // The extra MVs that can fill places 1 and 2 are chosen before the compares with entry 0,
+  // which pick among them at the end. A short stack places nothing beyond its count, and a
+  // single entry stays in place 0, so the fill is ORed into the placed list.
+  mv_t [1:0] fill_matched;                   // places 1 and 2 after an empty stack or a match of extra 0
+  mv_t [1:0] fill_unmatched;
+  mv_t [2:0] filled;
+
+  always_comb begin
+    fill_matched[0] = extra_known[1] ? extra_clamped[1] : '0;
+    fill_matched[1] = extra_known[2] && block.extra_pair_12 ? extra_clamped[2] : '0;
+    fill_unmatched[0] = extra_known[0] ? extra_clamped[0] : '0;
+    fill_unmatched[1] = extra_known[1] && block.extra_pair_01 ? extra_clamped[1] : '0;
+    filled[0] = empty_stack && extra_known[0] ? extra_clamped[0] : '0;
+    filled[1] = '0;
+    filled[2] = '0;
+    if (short_stack) begin
+      filled[1] = empty_stack || equal_first ? fill_matched[0] : fill_unmatched[0];
+      if (empty_stack || equal_first) begin
+        filled[2] = fill_matched[1];
+      end else if (!equal_second) begin
+        filled[2] = fill_unmatched[1];
+      end
+    end
   end
 
   mv_t [7:0]  placed;
   mv_t [7:0]  list_mv;
   logic [3:0] list_count;
-  logic       short_stack;
 
   for (genvar index = 0; index < 8; index++) begin : g_clamp
     assign clamped[index] = clamp_mv(source.mv[index], block);
@@ -548,15 +594,14 @@ module sort
   end
 
   always_comb begin
-    short_stack = source.count < 4'd2;
     list_count = source.count;
     if (short_stack) begin
       list_count = {2'b00, short_valid[0]} + {2'b00, short_valid[1]} + {2'b00, short_valid[2]};
     end
     for (int place = 0; place < 8; place++) begin
       list_mv[place] = placed[place];
-      if (short_stack) begin
-        list_mv[place] = place < 3 && short_valid[place] ? short_mv[place] : '0;
+      if (place < 3) begin
+        list_mv[place] = placed[place] | filled[place];
       end
     end
   end
