@@ -141,25 +141,36 @@ Cycle 0 ends with a descriptor's handshake, and cycle k is the k-th cycle after 
    * - 12 to 16
      - stacks merge top-left, row -3, column -3, row -5, column -5 (one group each)
    * - 17
-     - stacks copied into a bank of the sorted buffer; LAST's ranks, extra search, clamps, contexts, mode and NEWMV rates from the stack outputs
+     - stacks copied into a bank of the sorted buffer; LAST's ranks, extra search, clamps, contexts and rate terms from the stack outputs
    * - 18
-     - lanes, first stage: seed rates of LAST's entries 0 to 3
+     - MV difference classes of LAST's entries 0 to 3 into the lanes; the list's mode and NEWMV rates summed and held
    * - 19
-     - lanes: first stage of entries 4 to 7, second stage (least rate times lambda) of entries 0 to 3
+     - classes of entries 4 to 7; lanes, first stage: seed rates of entries 0 to 3 and their order
    * - 20
-     - lanes: second stage of entries 4 to 7; ``link_out`` rounds the costs of entries 0 to 3 and holds them
+     - first stage of entries 4 to 7, second stage (least rate times lambda) of entries 0 to 3
    * - 21
-     - ``link_out`` rounds the costs of entries 4 to 7; LAST's list written to the output register
+     - lanes: second stage of entries 4 to 7; ``link_out`` rounds the costs of entries 0 to 3 and holds them
    * - 22
+     - ``link_out`` rounds the costs of entries 4 to 7; LAST's list written to the output register
+   * - 23
      - ``out_valid`` high with LAST's list, taken at the end of the cycle
-   * - 24 to 34
+   * - 25 to 35
      - the six other lists, one every two cycles
 
 A spatial group leaves ``scan`` in the cycle before its merge, already decoded for each reference: the candidate MV of every slot, its weight, and which earlier slots carry the same MV. Each stack registers its own reference's copy, so the seven copies sit next to their stacks and the merge cycle keeps only the compare with the entries, the placement and the weight sum. Temporal groups come straight from the ``tscale`` output registers in their merge cycle. The weight that temporal candidates add to entries already in the stack (2 each) is held for one cycle and added with the next group. The cycle after the last temporal group (cycle 12 at the latest) never brings temporal candidates, so every weight is complete at the copy in cycle 17.
 
-The latency is 22 cycles against the specification's 24. A descriptor holds the stacks for cycles 3 to 16 (14 cycles) and the lanes for 14 cycles, so descriptors are admitted 14 cycles apart and a list leaves every two cycles. The sorted buffer has two banks because the next descriptor's copy (its cycle 17) falls inside the lanes' reading of the previous one.
+The latency is 23 cycles against the specification's 24. A descriptor holds the stacks for cycles 3 to 16 (14 cycles) and the lanes for 14 cycles, so descriptors are admitted 14 cycles apart and a list leaves every two cycles. The sorted buffer has two banks because the next descriptor's copy (its cycle 17) falls inside the lanes' reading of the previous one.
 
-``in_desc_ready`` is high when the last descriptor was taken at least 14 cycles earlier, no other beat was taken in the previous cycle, the configuration is valid and no commit is pending, and at most nine lists of earlier descriptors are still to be issued to the lanes (ten untaken when the output register is full). The new descriptor's first list must be issued by its cycle 19, and after a stall the waiting list is taken in cycle 0 and issue restarts in cycle 1 at one list every two cycles, so nine lists fit. In steady state the limit is never reached. With ``out_ready`` low the lanes stop, a list that meets a full output register is dropped and issued again from its bank, and admission stops once the limit is reached. ``in_ready`` is high when the load buffer has room.
+The MV difference classes get a cycle of their own (cycle 18 for entries 0 to 3), because the subtraction, the class and the rate sum of one entry do not fit one cycle together with the wire from the sort to the lanes. The mode and NEWMV rates are summed from the ranked list's rate terms in the same cycle and held for both seed cycles, since the next list replaces the ranked list before the second.
+
+With ``out_ready`` low, a list that reaches a full output register waits at the end of the lanes, and the lanes and the issue stall with it until the register is taken. Every stage of the lanes holds during a stall, so no list is dropped or issued twice. While the output register is taken in time, a list arrives at the output every two cycles and meets an empty register.
+
+``in_desc_ready`` is high when the last descriptor was taken at least 14 cycles earlier, no other beat was taken in the previous cycle, the configuration is valid and no commit is pending, and few enough lists of earlier descriptors are still to be issued to the lanes. The new descriptor's first list must be issued by its cycle 18 to be taken in cycle 24. Admission in cycle 0 is decided in cycle -1 from the state at its start. With ``out_ready`` high from cycle 0 on, a stall can only occur in cycles -1 and 0, so every waiting list is issued by cycle 16 and the new one in cycle 18 at the latest when at most eight lists are waiting:
+
+- Up to eight waiting lists admit the descriptor.
+- Nine admit it when no stall occurs in cycle -1 and no list was issued in cycle -2, because then one of the nine is issued in cycle -1 and at most one stall cycle remains.
+
+In steady state nine lists are waiting in cycle -1 and the second case holds. A descriptor that waits in the stacks for a bank always leaves more than nine lists waiting, so the next descriptor is held back until the copy. ``in_ready`` is high when the load buffer has room.
 
 Temporal reads
 ^^^^^^^^^^^^^^
@@ -168,7 +179,7 @@ Each bank of the motion field holds one superblock row: 8 rows of 64 entries. Bo
 
 ``scan`` reads the samples in their AV1 order, packing consecutive samples into one read while they fit (one word from each SRAM). The worst shape is 16x32 with all three extension samples (six reads); 32x32 needs at most five, because its superblock border leaves at most two extension samples. The samples of the k-th read (k = 1 to 6) reach the stacks as one group in cycle 5 + k.
 
-The schedule is the same for every shape. The table gives, for each shape at its worst position in the superblock, the temporal samples and the reads they take, and the candidate positions of the spatial groups (the most in one row or column segment). Every shape fits the six temporal groups and the four slots of each spatial group, so the stacks are busy in cycles 3 to 16 and the first list leaves in cycle 22 for all of them.
+The schedule is the same for every shape. The table gives, for each shape at its worst position in the superblock, the temporal samples and the reads they take, and the candidate positions of the spatial groups (the most in one row or column segment). Every shape fits the six temporal groups and the four slots of each spatial group, so the stacks are busy in cycles 3 to 16 and the first list leaves in cycle 23 for all of them.
 
 .. list-table::
    :header-rows: 1

@@ -6,6 +6,7 @@ module cost_lane
   input  logic                  test_enable,
   input  logic [15:0]           lambda,
 
+  input  logic                  class_load,
   input  logic                  candidate_load,
   input  logic                  product_load,
   input  mv_t                   entry_mv,
@@ -16,8 +17,7 @@ module cost_lane
   input  logic [2:0]            predictor_valid,
   input  logic [15:0][11:0]     mvd_rate,
   input  logic                  mode_valid,
-  input  logic [1:0][11:0]      mode_common,      // terms of every mode rate
-  input  logic [2:0][11:0]      mode_term,        // terms of this lane's entry, zero where unused
+  input  logic [14:0]           mode_rate,
 
   output logic [2:0][30:0]      product_rows,    // lambda times the least rate, plus 2048, in carry-save form
   output logic                  product_force,
@@ -29,7 +29,29 @@ module cost_lane
 
   typedef logic [PRODUCT_BITS-1:0] product_t;
 
-  // STAGE 1: SEED AND MODE RATES
+  // STAGE 0: CLASSES OF THE ENTRY
+
+  mv_t             class_mv;
+  logic            class_in_list;
+  logic [2:0][3:0] class_row;
+  logic [2:0][3:0] class_col;
+  logic            class_clk;
+
+  clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (class_load),
+    .test_enable (test_enable),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
+    class_mv <= entry_mv;
+    class_in_list <= entry_in_list;
+    class_row <= row_class;
+    class_col <= col_class;
+  end
+
+  // STAGE 1: SEED RATES AND THEIR ORDER
 
   function automatic logic [11:0] class_rate(input logic [3:0] class_index, input logic [15:0][11:0] rates);
     logic [11:0] result;
@@ -42,43 +64,76 @@ module cost_lane
     return result;
   endfunction
 
-  // Rates are compressed in carry-save form before one carry-propagate add.
-  function automatic logic [29:0] compress(input logic [14:0] first, input logic [14:0] second,
-                                           input logic [14:0] third);
-    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
-  endfunction
-
-  function automatic logic [14:0] add_rates(input logic [14:0] first, input logic [14:0] second,
-                                            input logic [14:0] third);
-    logic [29:0] pair;
-    pair = compress(first, second, third);
-    return pair[29:15] + pair[14:0];
-  endfunction
-
   // Candidates the entry cannot use take the largest rate, which no real rate reaches.
   logic [3:0][14:0] seed;
+  logic [3:0][15:0] seed_sum;                // seed rates in carry-save form
+  logic [3:0][15:0] seed_carry;
+  logic [3:0]       seed_valid;
   logic             seed_force;
 
   for (genvar base = 0; base < 3; base++) begin : g_seed
     logic [14:0] row_rate;
     logic [14:0] col_rate;
 
-    assign row_rate = 15'(class_rate(row_class[base], mvd_rate));
-    assign col_rate = 15'(class_rate(col_class[base], mvd_rate));
-    assign seed[base] = predictor_valid[base] ? add_rates(newmv_rate[base], row_rate, col_rate) : 15'h7FFF;
+    assign row_rate = 15'(class_rate(class_row[base], mvd_rate));
+    assign col_rate = 15'(class_rate(class_col[base], mvd_rate));
+    assign seed_sum[base] = 16'(newmv_rate[base]) ^ 16'(row_rate) ^ 16'(col_rate);
+    assign seed_carry[base] = ((16'(newmv_rate[base]) & 16'(row_rate)) | (16'(newmv_rate[base]) & 16'(col_rate))
+                               | (16'(row_rate) & 16'(col_rate))) << 1;
+    assign seed_valid[base] = predictor_valid[base];
+    assign seed[base] = seed_valid[base] ? 15'(seed_sum[base] + seed_carry[base]) : 15'h7FFF;
   end
 
-  logic [29:0] mode_first;
-  logic [29:0] mode_second;
+  assign seed_sum[3] = 16'(mode_rate);
+  assign seed_carry[3] = 16'd0;
+  assign seed_valid[3] = mode_valid;
+  assign seed[3] = mode_valid ? mode_rate : 15'h7FFF;
+  assign seed_force = !class_in_list
+                      || class_mv.row > 4095 || class_mv.row < -4095
+                      || class_mv.col > 4095 || class_mv.col < -4095;
 
-  assign mode_first = compress(15'(mode_common[0]), 15'(mode_common[1]), 15'(mode_term[0]));
-  assign mode_second = compress(mode_first[29:15], mode_first[14:0], 15'(mode_term[1]));
-  assign seed[3] = mode_valid ? add_rates(mode_second[29:15], mode_second[14:0], 15'(mode_term[2])) : 15'h7FFF;
-  assign seed_force = !entry_in_list
-                      || entry_mv.row > 4095 || entry_mv.row < -4095
-                      || entry_mv.col > 4095 || entry_mv.col < -4095;
+  // The seeds are compared here, in carry-save form beside their carry-propagate adds, and the
+  // least is picked in the next stage. first < second when the difference of the two pairs is
+  // negative, and only its sign needs a carry chain. The two ones of -second come in at the
+  // free low bits of the carry rows.
+  function automatic logic below(input logic [15:0] first_sum, input logic [15:0] first_carry,
+                                 input logic [15:0] second_sum, input logic [15:0] second_carry);
+    logic [17:0] level_sum;
+    logic [17:0] level_carry;
+    logic [17:0] final_sum;
+    logic [17:0] final_carry;
+    logic [17:0] total;
+    level_sum = 18'(first_sum) ^ 18'(first_carry) ^ ~18'(second_sum);
+    level_carry = (((18'(first_sum) & 18'(first_carry)) | (18'(first_sum) & ~18'(second_sum))
+                    | (18'(first_carry) & ~18'(second_sum))) << 1) | 18'd1;
+    final_sum = level_sum ^ level_carry ^ ~18'(second_carry);
+    final_carry = (((level_sum & level_carry) | (level_sum & ~18'(second_carry))
+                    | (level_carry & ~18'(second_carry))) << 1) | 18'd1;
+    total = final_sum + final_carry;
+    return total[17];
+  endfunction
+
+  // A pair's bit is set when its second seed is strictly below its first, so ties go to the
+  // lower index. A valid seed is below every invalid one. The pairs are (0,1), (0,2), (0,3),
+  // (1,2), (1,3) and (2,3).
+  function automatic int pair_index(input int first, input int second);
+    return first == 0 ? second - 1 : first + second;
+  endfunction
+
+  logic [5:0] later;
+
+  always_comb begin
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        later[pair_index(first, second)] = seed_valid[second]
+                                           && (!seed_valid[first]
+                                               || below(seed_sum[second], seed_carry[second], seed_sum[first], seed_carry[first]));
+      end
+    end
+  end
 
   logic [3:0][14:0] candidate;
+  logic [5:0]       candidate_later;
   logic             candidate_force;
   mv_t              candidate_mv;
   logic             candidate_clk;
@@ -92,8 +147,9 @@ module cost_lane
 
   always_ff @(posedge candidate_clk) begin
     candidate <= seed;
+    candidate_later <= later;
     candidate_force <= seed_force;
-    candidate_mv <= entry_mv;
+    candidate_mv <= class_mv;
   end
 
   // LAMBDA DIGITS
@@ -138,9 +194,9 @@ module cost_lane
       wins[index] = 1'b1;
       for (int other = 0; other < 4; other++) begin
         if (other < index) begin
-          wins[index] = wins[index] && candidate[index] < candidate[other];
+          wins[index] = wins[index] && candidate_later[pair_index(other, index)];
         end else if (other > index) begin
-          wins[index] = wins[index] && candidate[index] <= candidate[other];
+          wins[index] = wins[index] && !candidate_later[pair_index(index, other)];
         end
       end
     end

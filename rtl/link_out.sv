@@ -14,8 +14,7 @@ module link_out
   input  mv_t [3:0]             lane_mv,
   input  logic                  hold_load,
   input  logic                  list_load,
-  output logic                  output_busy,
-  output logic                  ready_seen
+  output logic                  output_busy
 );
 
   // COSTS
@@ -62,15 +61,13 @@ module link_out
     end
   end
 
-  // out_ready reaches only the valid flop, so a list is shown for at least two cycles
-  // and the data register never depends on the port in the same cycle.
+  // out_ready reaches only the valid flop, so the data register never depends on the port in
+  // the same cycle, and out_valid is low for at least a cycle after each taken list.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
-      ready_seen <= 1'b0;
     end else begin
       valid <= list_load || (valid && !out_ready);
-      ready_seen <= out_ready;
     end
   end
 

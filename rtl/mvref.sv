@@ -363,6 +363,7 @@ module mvref
   end
 
   // SORT
+  logic                  lane_class_load;
   logic                  lane_candidate_load;
   logic                  lane_product_load;
   mv_t [3:0]             lane_mv;
@@ -373,12 +374,10 @@ module mvref
   logic [2:0]            lane_predictor_valid;
   logic [15:0][11:0]     lane_mvd_rate;
   logic                  lane_mode_valid;
-  logic [1:0][11:0]      lane_mode_common;
-  logic [3:0][2:0][11:0] lane_mode_term;
+  logic [3:0][14:0]      lane_mode_rate;
   logic                  hold_load;
   logic                  list_load;
   logic                  output_busy;
-  logic                  ready_seen;
 
   sort u_sort (
     .clk                  (clk),
@@ -403,6 +402,7 @@ module mvref
     .info_left            (info_left),
     .bank_free            (bank_free),
     .back_busy            (back_busy),
+    .lane_class_load      (lane_class_load),
     .lane_candidate_load  (lane_candidate_load),
     .lane_product_load    (lane_product_load),
     .lane_mv              (lane_mv),
@@ -413,12 +413,10 @@ module mvref
     .lane_predictor_valid (lane_predictor_valid),
     .lane_mvd_rate        (lane_mvd_rate),
     .lane_mode_valid      (lane_mode_valid),
-    .lane_mode_common     (lane_mode_common),
-    .lane_mode_term       (lane_mode_term),
+    .lane_mode_rate       (lane_mode_rate),
     .hold_load            (hold_load),
     .list_load            (list_load),
-    .output_busy          (output_busy),
-    .ready_seen           (ready_seen)
+    .output_busy          (output_busy)
   );
 
   // COSTING LANES
@@ -431,6 +429,7 @@ module mvref
       .clk             (clk),
       .test_enable     (scan_en),
       .lambda          (core_config.lambda),
+      .class_load      (lane_class_load),
       .candidate_load  (lane_candidate_load),
       .product_load    (lane_product_load),
       .entry_mv        (lane_mv[lane]),
@@ -441,8 +440,7 @@ module mvref
       .predictor_valid (lane_predictor_valid),
       .mvd_rate        (lane_mvd_rate),
       .mode_valid      (lane_mode_valid),
-      .mode_common     (lane_mode_common),
-      .mode_term       (lane_mode_term[lane]),
+      .mode_rate       (lane_mode_rate[lane]),
       .product_rows    (lane_rows[lane]),
       .product_force   (lane_product_force[lane]),
       .product_mv      (lane_product_mv[lane])
@@ -461,8 +459,7 @@ module mvref
     .lane_mv     (lane_product_mv),
     .hold_load   (hold_load),
     .list_load   (list_load),
-    .output_busy (output_busy),
-    .ready_seen  (ready_seen)
+    .output_busy (output_busy)
   );
 
   // SCAN PORTS

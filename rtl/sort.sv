@@ -30,6 +30,7 @@ module sort
   output logic                       bank_free,
   output logic                       back_busy,
 
+  output logic                       lane_class_load,
   output logic                       lane_candidate_load,
   output logic                       lane_product_load,
   output mv_t [3:0]                  lane_mv,
@@ -40,13 +41,11 @@ module sort
   output logic [2:0]                 lane_predictor_valid,
   output logic [15:0][11:0]          lane_mvd_rate,
   output logic                       lane_mode_valid,
-  output logic [1:0][11:0]           lane_mode_common,
-  output logic [3:0][2:0][11:0]      lane_mode_term,
+  output logic [3:0][14:0]           lane_mode_rate,
 
   output logic                       hold_load,
   output logic                       list_load,
-  input  logic                       output_busy,
-  input  logic                       ready_seen
+  input  logic                       output_busy
 );
 
   localparam int COMPONENT_BITS = $bits(mv_t) / 2;
@@ -221,58 +220,26 @@ module sort
   // LIST SEQUENCE
 
   // Lists are issued in order, one every two cycles. A list that reaches a full output register
-  // is dropped with those behind it, and issue restarts from it; its bank still holds it.
+  // waits at the end of the lanes, and the lanes and the issue stop with it (stall) until the
+  // register is taken.
   logic       issue_bank;
   logic [2:0] issue_ref;
   logic       land_bank;
   logic [2:0] land_ref;
   logic       issued_last;
-  logic       bypass;
-  logic       issue;
+  logic       at_land;
+  logic       stall;
+  logic       advance;
   logic       land;
-  logic       drop;
-  logic       result_valid;
-  logic       result_second;
 
-  assign bypass = copy && copy_bank == issue_bank && issue_ref == 3'd0;
-  assign land = result_valid && result_second && !output_busy;
-  assign drop = result_valid && result_second && output_busy;
-  assign issue = !issued_last && !drop && (bank_valid[issue_bank] || bypass) && (!output_busy || ready_seen);
+  assign stall = at_land && output_busy;
+  assign advance = !stall;
+  assign land = at_land && !output_busy;
 
-  logic       next_uncopied;
-  logic [1:0] next_bank_valid;
-  logic       next_copy_bank;
-  logic       next_issue_bank;
-  logic [2:0] next_issue_ref;
   logic       next_land_bank;
   logic [2:0] next_land_ref;
 
   always_comb begin
-    next_uncopied = uncopied;
-    next_bank_valid = bank_valid;
-    next_copy_bank = copy_bank;
-    if (copy) begin
-      next_uncopied = 1'b0;
-      next_bank_valid[copy_bank] = 1'b1;
-      next_copy_bank = !copy_bank;
-    end
-    if (desc_start) begin
-      next_uncopied = 1'b1;
-    end
-    if (land && land_ref == 3'd6) begin
-      next_bank_valid[land_bank] = 1'b0;
-    end
-
-    next_issue_bank = issue_bank;
-    next_issue_ref = issue_ref;
-    if (drop) begin
-      next_issue_bank = land_bank;
-      next_issue_ref = land_ref;
-    end else if (issue) begin
-      next_issue_bank = issue_ref == 3'd6 ? !issue_bank : issue_bank;
-      next_issue_ref = issue_ref == 3'd6 ? 3'd0 : issue_ref + 3'd1;
-    end
-
     next_land_bank = land_bank;
     next_land_ref = land_ref;
     if (land) begin
@@ -281,30 +248,90 @@ module sort
     end
   end
 
-  // ADMISSION
+  // stack_done comes from far away, so the next state is formed for both of its values from
+  // local registers and picked by it at the end.
+  localparam int LINES = 2 * REFS + 1;       // bank 0 LAST..ALTREF, bank 1 LAST..ALTREF, the stacks
+  localparam int BACKLOG_LIMIT = 8;
 
-  // A descriptor's first list must issue by its cycle 19 to be taken in cycle 24. After a stall
-  // the waiting list leaves in cycle 0 and issue restarts in cycle 1, so at most 9 lists of
-  // earlier descriptors may still be waiting to issue when it is admitted.
-  localparam int BACKLOG_LIMIT = 9;
+  for (genvar done = 0; done < 2; done++) begin : g_step
+    logic             copy_now;
+    logic             bypass;
+    logic             step_issue;
+    logic             step_uncopied;
+    logic [1:0]       step_bank_valid;
+    logic             step_copy_bank;
+    logic             step_issue_bank;
+    logic [2:0]       step_issue_ref;
+    logic [LINES-1:0] select;
+    logic [4:0]       waiting;               // lists of earlier descriptors not yet issued
 
-  // While the output register is full, lists in flight count as not issued, because they may be
-  // dropped and issued again. Both answers are registered and output_busy picks one, since it
-  // depends on out_ready a cycle earlier. A descriptor that waits in the stacks for a bank is
-  // over the limit, so the next one is held back until the copy.
-  logic [4:0] next_unlanded;         // lists not yet in the output register
-  logic [4:0] next_in_flight;        // issued lists not yet landed or dropped
-  logic       room_empty;
-  logic       room_full;
+    always_comb begin
+      copy_now = (1'(done) || copy_wait) && !bank_valid[copy_bank];
+      bypass = copy_now && copy_bank == issue_bank && issue_ref == 3'd0;
+      step_issue = !issued_last && advance && (bank_valid[issue_bank] || bypass);
+      step_uncopied = desc_start || (uncopied && !copy_now);
+      step_bank_valid = bank_valid;
+      if (copy_now) begin
+        step_bank_valid[copy_bank] = 1'b1;
+      end
+      if (land && land_ref == 3'd6) begin
+        step_bank_valid[land_bank] = 1'b0;
+      end
+      step_copy_bank = copy_now ? !copy_bank : copy_bank;
+      step_issue_bank = issue_bank;
+      step_issue_ref = issue_ref;
+      if (step_issue) begin
+        step_issue_bank = issue_ref == 3'd6 ? !issue_bank : issue_bank;
+        step_issue_ref = issue_ref == 3'd6 ? 3'd0 : issue_ref + 3'd1;
+      end
+    end
 
-  always_comb begin
-    next_unlanded = 5'd7 * (5'(next_bank_valid[0]) + 5'(next_bank_valid[1]) + 5'(next_uncopied))
-                    - 5'(next_land_ref);
-    next_in_flight = 5'(next_issue_ref) - 5'(next_land_ref);
-    if (next_issue_bank != next_land_bank) begin
-      next_in_flight = next_in_flight + 5'd7;
+    // Whenever the issue points at a bank that is not loaded yet, an issue can only happen
+    // through the bypass, so the stacks are the source.
+    always_comb begin
+      select = '0;
+      if (step_issue_bank == step_copy_bank && step_issue_ref == 3'd0 && !step_bank_valid[step_issue_bank]) begin
+        select[LINES - 1] = 1'b1;
+      end else begin
+        select[REFS * int'(step_issue_bank) + int'(step_issue_ref)] = 1'b1;
+      end
+    end
+
+    // Every list of a loaded bank that is not issued yet, and the seven lists in the stacks.
+    always_comb begin
+      waiting = 5'd7 * (5'(step_bank_valid[0]) + 5'(step_bank_valid[1]) + 5'(step_uncopied)) - 5'(step_issue_ref);
+      if (step_issue_bank != next_land_bank) begin
+        waiting = waiting - 5'd7;
+      end
     end
   end
+
+  // ADMISSION
+
+  // A descriptor's first list must issue by its cycle 18 to be taken in cycle 24. bank_free in
+  // cycle -1 admits it in cycle 0, and the room flags hold the state at the start of cycle -1.
+  // With out_ready high from cycle 0 on, stalls can only fall in cycles -1 and 0, so with at
+  // most eight lists waiting the last of them issues by cycle 16. Nine are allowed when one of
+  // them issues in cycle -1 for certain (no issue in the cycle before, no stall now), which
+  // leaves at most one stall cycle. Steady state is such a case.
+  logic room;                                // at most BACKLOG_LIMIT lists waiting
+  logic room_after_issue;                    // at most one list more
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+      room_after_issue <= 1'b0;
+    end else if (stack_done) begin
+      room <= g_step[1].waiting <= 5'(BACKLOG_LIMIT);
+      room_after_issue <= g_step[1].waiting <= 5'(BACKLOG_LIMIT + 1);
+    end else begin
+      room <= g_step[0].waiting <= 5'(BACKLOG_LIMIT);
+      room_after_issue <= g_step[0].waiting <= 5'(BACKLOG_LIMIT + 1);
+    end
+  end
+
+  assign bank_free = room || (room_after_issue && !issued_last && !stall);
+  assign back_busy = uncopied || |bank_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,43 +339,30 @@ module sort
       copy_wait <= 1'b0;
       bank_valid <= 2'b00;
       copy_bank <= 1'b0;
-      room_empty <= 1'b0;
-      room_full <= 1'b0;
       issue_bank <= 1'b0;
       issue_ref <= 3'd0;
       land_bank <= 1'b0;
       land_ref <= 3'd0;
-      issued_last <= 1'b0;
     end else begin
-      uncopied <= next_uncopied;
+      uncopied <= stack_done ? g_step[1].step_uncopied : g_step[0].step_uncopied;
       copy_wait <= (stack_done || copy_wait) && !copy;
-      bank_valid <= next_bank_valid;
-      copy_bank <= next_copy_bank;
-      room_empty <= next_unlanded - next_in_flight <= 5'(BACKLOG_LIMIT);
-      room_full <= next_unlanded <= 5'(BACKLOG_LIMIT);
-      issued_last <= issue;
-      issue_bank <= next_issue_bank;
-      issue_ref <= next_issue_ref;
+      bank_valid <= stack_done ? g_step[1].step_bank_valid : g_step[0].step_bank_valid;
+      copy_bank <= stack_done ? g_step[1].step_copy_bank : g_step[0].step_copy_bank;
+      issue_bank <= stack_done ? g_step[1].step_issue_bank : g_step[0].step_issue_bank;
+      issue_ref <= stack_done ? g_step[1].step_issue_ref : g_step[0].step_issue_ref;
       land_bank <= next_land_bank;
       land_ref <= next_land_ref;
     end
   end
 
-  assign bank_free = output_busy ? room_full : room_empty;
-  assign back_busy = uncopied || |bank_valid;
-
   // STAGE 1: RANKS, EXTRA SEARCH, CLAMPING AND CONTEXTS
 
-  // Only LAST's list at the copy is read from the stacks. Whenever the issue points at a bank
-  // that is not loaded yet, an issue can only happen through the bypass, so the source is picked
-  // by registers and stack_done stays off the wide multiplexer. The one-hot select is registered
-  // from the next pointers and copied per slice, so no copy drives more than about 21 bits. Each
+  // Only LAST's list at the copy is read from the stacks. The one-hot select is registered from
+  // the next pointers and copied per slice, so no copy drives more than about 21 bits. Each
   // copy holds the inverted select, so the flop's inverted output drives the multiplexer.
-  localparam int LINES = 2 * REFS + 1;       // bank 0 LAST..ALTREF, bank 1 LAST..ALTREF, the stacks
   localparam int STATE_SLICES = 16;
   localparam int BLOCK_SLICES = 4;
 
-  logic [LINES-1:0]                 next_select;
   logic [LINES-1:0][STATE_BITS-1:0] line_state;
   logic [2:0][BLOCK_BITS-1:0]       line_block;
   logic [STATE_BITS-1:0]            source_word;
@@ -356,15 +370,6 @@ module sort
   stack_state_t                     source;
   block_state_t                     block;
   logic                             bias;
-
-  always_comb begin
-    next_select = '0;
-    if (next_issue_bank == next_copy_bank && next_issue_ref == 3'd0 && !next_bank_valid[next_issue_bank]) begin
-      next_select[LINES - 1] = 1'b1;
-    end else begin
-      next_select[REFS * int'(next_issue_bank) + int'(next_issue_ref)] = 1'b1;
-    end
-  end
 
   for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_line
     for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
@@ -388,8 +393,10 @@ module sort
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         select_n <= ~(LINES'(1) << (LINES - 1));
+      end else if (stack_done) begin
+        select_n <= ~g_step[1].select;
       end else begin
-        select_n <= ~next_select;
+        select_n <= ~g_step[0].select;
       end
     end
 
@@ -421,8 +428,10 @@ module sort
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
         select_n <= 3'b011;
+      end else if (stack_done) begin
+        select_n <= ~{g_step[1].select[LINES - 1], |g_step[1].select[2 * REFS - 1:REFS], |g_step[1].select[REFS-1:0]};
       end else begin
-        select_n <= ~{next_select[LINES - 1], |next_select[2 * REFS - 1:REFS], |next_select[REFS-1:0]};
+        select_n <= ~{g_step[0].select[LINES - 1], |g_step[0].select[2 * REFS - 1:REFS], |g_step[0].select[REFS-1:0]};
       end
     end
 
@@ -636,8 +645,9 @@ module sort
     end
   end
 
-  mv_t [7:0]       ranked_mv;
-  logic [3:0]      ranked_count;
+  logic             issue;
+  mv_t [7:0]        ranked_mv;
+  logic [3:0]       ranked_count;
   logic [11:0]      ranked_newmv_flag;
   logic [11:0]      ranked_other_flag;
   logic [11:0]      ranked_global_flag;
@@ -645,9 +655,9 @@ module sort
   logic [11:0]      ranked_near_flag;
   logic [2:0][11:0] ranked_drl_stay;
   logic [2:0][11:0] ranked_drl_move;
-  logic            ranked_valid;
+  logic             ranked_clk;
 
-  logic            ranked_clk;
+  assign issue = stack_done ? g_step[1].step_issue : g_step[0].step_issue;
 
   clock_gate u_ranked_gate (
     .clk         (clk),
@@ -670,45 +680,172 @@ module sort
     end
   end
 
-  // STAGE 2: CLASSES AND RATE TERMS, ONE HALF OF THE LIST A CYCLE
+  // LANE PIPELINE
 
-  // The ranked list stays in place for two cycles. The lanes take entries 0 to 3 in the first
-  // and entries 4 to 7 in the second. Their MV difference classes are formed here, and the lanes
-  // look up and add the rates.
+  // The ranked list stays in place for two cycles. The lanes register the MV difference classes
+  // of entries 0 to 3 in the first and of entries 4 to 7 in the second, form the seed rates a
+  // cycle later, and the least rate times lambda a cycle after that. Every stage holds while
+  // the pipeline stalls.
+  logic ranked_valid;                        // the lanes take entries 0 to 3
+  logic seed_valid;
+  logic seed_second;
+  logic cost_valid;
+  logic cost_second;
+  logic result_valid;
+  logic result_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_last <= 1'b0;
+      ranked_valid <= 1'b0;
+      seed_valid <= 1'b0;
+      seed_second <= 1'b0;
+      cost_valid <= 1'b0;
+      cost_second <= 1'b0;
+      result_valid <= 1'b0;
+      result_second <= 1'b0;
+    end else if (advance) begin
+      issued_last <= issue;
+      ranked_valid <= issue;
+      if (ranked_valid) begin
+        seed_valid <= 1'b1;
+        seed_second <= 1'b0;
+      end else if (seed_second) begin
+        seed_valid <= 1'b0;
+        seed_second <= 1'b0;
+      end else begin
+        seed_second <= seed_valid;
+      end
+      cost_valid <= seed_valid;
+      cost_second <= seed_second;
+      result_valid <= cost_valid;
+      result_second <= cost_second;
+    end
+  end
+
+  assign at_land = result_valid && result_second;
+
+  assign lane_class_load = (ranked_valid || (seed_valid && !seed_second)) && advance;
+  assign lane_candidate_load = seed_valid && advance;
+  assign lane_product_load = cost_valid && advance;
+  assign lane_mode_valid = seed_valid && !seed_second;
+  assign hold_load = result_valid && !result_second;
+  assign list_load = land;
+
+  // STAGE 2: CLASSES, ONE HALF OF THE LIST A CYCLE
 
   // Class of one MV difference component: 0 for equal components, else 1 + floor(log2 |d|), at
-  // most 15. A negative d reaches class k when d <= -2^(k-1), that is when its bits from k-1 up
-  // are not all ones or the bits below k-1 are all zero, so d is never negated.
+  // most 15. Class k or more means |d| >= 2^(k-1). For d >= 0 that is a set bit from k-1 up.
+  // For d < 0 it is a clear bit from k-1 up or no set bit below k-1, so d is never negated.
+  // The conditions hold for every k up to the class, which is encoded from them directly. The
+  // reductions over the bits above and below each position are formed in four doubling steps.
   function automatic logic [3:0] mv_class(input component_t value, input component_t base);
     logic signed [COMPONENT_BITS:0] difference;
     logic [COMPONENT_BITS-1:0]      bits;
-    logic [COMPONENT_BITS-1:0]      low_mask;
+    logic                           negative;
+    logic [COMPONENT_BITS-1:0]      any_above;         // any_above[i]: a set bit from i up
+    logic [COMPONENT_BITS-1:0]      all_above;         // all_above[i]: every bit from i up set
+    logic [COMPONENT_BITS-1:0]      any_below;         // any_below[i]: a set bit from i down
+    logic [COMPONENT_BITS-1:0]      any_step;
+    logic [COMPONENT_BITS-1:0]      all_step;
+    logic [COMPONENT_BITS-1:0]      below_step;
+    logic [16:0]                    reached;           // reached[k]: class k or more
     logic [3:0]                     result;
     difference = (COMPONENT_BITS + 1)'(value) - (COMPONENT_BITS + 1)'(base);
     bits = difference[COMPONENT_BITS-1:0];
-    result = 4'd0;
-    for (int class_index = 1; class_index < 16; class_index++) begin
-      low_mask = (COMPONENT_BITS)'((1 << (class_index - 1)) - 1);
-      if (difference[COMPONENT_BITS] ? ((bits | low_mask) != '1) || ((bits & low_mask) == '0)
-                                     : (bits & ~low_mask) != '0) begin
-        result = 4'(class_index);
+    negative = difference[COMPONENT_BITS];
+    any_above = bits;
+    all_above = bits;
+    any_below = bits;
+    for (int step = 1; step < COMPONENT_BITS; step = step * 2) begin
+      any_step = any_above;
+      all_step = all_above;
+      below_step = any_below;
+      for (int index = 0; index < COMPONENT_BITS; index++) begin
+        if (index + step < COMPONENT_BITS) begin
+          any_above[index] = any_step[index] || any_step[index + step];
+          all_above[index] = all_step[index] && all_step[index + step];
+        end
+        if (index >= step) begin
+          any_below[index] = below_step[index] || below_step[index - step];
+        end
       end
+    end
+    reached = '0;
+    reached[1] = negative || any_above[0];
+    for (int class_index = 2; class_index < 16; class_index++) begin
+      reached[class_index] = negative ? !all_above[class_index - 1] || !any_below[class_index - 2]
+                                      : any_above[class_index - 1];
+    end
+    result[3] = reached[8];
+    result[2] = (reached[4] && !reached[8]) || reached[12];
+    result[1] = (reached[2] && !reached[4]) || (reached[6] && !reached[8]) || (reached[10] && !reached[12]) || reached[14];
+    result[0] = 1'b0;
+    for (int class_index = 1; class_index < 16; class_index += 2) begin
+      result[0] = result[0] || (reached[class_index] && !reached[class_index + 1]);
     end
     return result;
   endfunction
 
-  // Three rates are compressed in carry-save form before one carry-propagate add.
+  // Each byte of a lane's MV has its own copy of the half select, so no copy drives more than
+  // about ten multiplexer bits. The copies hold the inverted select, like the slices.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [3:0] first_half_n;                // row low and high byte, column low and high byte
+    logic [3:0] first_half;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_half_n <= 4'b1111;
+      end else if (advance) begin
+        first_half_n <= {4{!issue}};
+      end
+    end
+
+    assign first_half = ~first_half_n;
+
+    assign lane_mv[lane].row[7:0] = first_half[0] ? ranked_mv[lane].row[7:0] : ranked_mv[lane + 4].row[7:0];
+    assign lane_mv[lane].row[15:8] = first_half[1] ? ranked_mv[lane].row[15:8] : ranked_mv[lane + 4].row[15:8];
+    assign lane_mv[lane].col[7:0] = first_half[2] ? ranked_mv[lane].col[7:0] : ranked_mv[lane + 4].col[7:0];
+    assign lane_mv[lane].col[15:8] = first_half[3] ? ranked_mv[lane].col[15:8] : ranked_mv[lane + 4].col[15:8];
+    assign lane_in_list[lane] = (first_half[1] ? 4'(lane) : 4'(lane + 4)) < ranked_count;
+
+    for (genvar base = 0; base < 3; base++) begin : g_base
+      assign lane_row_class[lane][base] = mv_class(lane_mv[lane].row, ranked_mv[base].row);
+      assign lane_col_class[lane][base] = mv_class(lane_mv[lane].col, ranked_mv[base].col);
+    end
+  end
+
+  // RATES OF THE RANKED LIST
+
+  // The rate terms are summed in the first cycle of the ranked list and held for both seed
+  // cycles, because the next ranked list replaces this one before the second.
+  function automatic logic [29:0] compress(input logic [14:0] first, input logic [14:0] second,
+                                           input logic [14:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
   function automatic logic [14:0] add_three(input logic [11:0] first, input logic [11:0] second,
                                             input logic [11:0] third);
-    logic [14:0] total;
-    logic [14:0] carries;
-    total = 15'(first) ^ 15'(second) ^ 15'(third);
-    carries = ((15'(first) & 15'(second)) | (15'(first) & 15'(third)) | (15'(second) & 15'(third))) << 1;
-    return total + carries;
+    logic [29:0] pair;
+    pair = compress(15'(first), 15'(second), 15'(third));
+    return pair[29:15] + pair[14:0];
+  endfunction
+
+  function automatic logic [14:0] add_five(input logic [11:0] first, input logic [11:0] second,
+                                           input logic [11:0] third, input logic [11:0] fourth,
+                                           input logic [11:0] fifth);
+    logic [29:0] pair;
+    pair = compress(15'(first), 15'(second), 15'(third));
+    pair = compress(pair[29:15], pair[14:0], 15'(fourth));
+    pair = compress(pair[29:15], pair[14:0], 15'(fifth));
+    return pair[29:15] + pair[14:0];
   endfunction
 
   logic [2:0][11:0] drl_stay;
   logic [2:0][11:0] drl_move;
+  logic [2:0][14:0] newmv_rate;
+  logic [3:0][14:0] mode_rate;
+  logic [2:0]       predictor_valid;
 
   // DRL terms are zeroed where the list is too short for the DRL bit to be coded.
   always_comb begin
@@ -719,79 +856,32 @@ module sort
         drl_stay[index] = 12'd0;
         drl_move[index] = 12'd0;
       end
+      predictor_valid[index] = ranked_count > 4'(index);
     end
-    lane_newmv_rate[0] = add_three(ranked_newmv_flag, drl_stay[0], 12'd0);
-    lane_newmv_rate[1] = add_three(ranked_newmv_flag, drl_move[0], drl_stay[1]);
-    lane_newmv_rate[2] = add_three(ranked_newmv_flag, drl_move[0], drl_move[1]);
-    lane_mode_common = {ranked_global_flag, ranked_other_flag};
-    lane_mode_term[0] = {12'd0, 12'd0, ranked_nearest_flag};
-    lane_mode_term[1] = {12'd0, drl_stay[1], ranked_near_flag};
-    lane_mode_term[2] = {drl_stay[2], drl_move[1], ranked_near_flag};
-    lane_mode_term[3] = {drl_move[2], drl_move[1], ranked_near_flag};
+    newmv_rate[0] = add_three(ranked_newmv_flag, drl_stay[0], 12'd0);
+    newmv_rate[1] = add_three(ranked_newmv_flag, drl_move[0], drl_stay[1]);
+    newmv_rate[2] = add_three(ranked_newmv_flag, drl_move[0], drl_move[1]);
+    mode_rate[0] = add_three(ranked_other_flag, ranked_global_flag, ranked_nearest_flag);
+    mode_rate[1] = add_five(ranked_other_flag, ranked_global_flag, ranked_near_flag, drl_stay[1], 12'd0);
+    mode_rate[2] = add_five(ranked_other_flag, ranked_global_flag, ranked_near_flag, drl_move[1], drl_stay[2]);
+    mode_rate[3] = add_five(ranked_other_flag, ranked_global_flag, ranked_near_flag, drl_move[1], drl_move[2]);
   end
 
-  assign lane_mode_valid = ranked_valid;
+  logic rate_clk;
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (ranked_valid && advance),
+    .test_enable (test_enable),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    lane_newmv_rate <= newmv_rate;
+    lane_mode_rate <= mode_rate;
+    lane_predictor_valid <= predictor_valid;
+  end
+
   assign lane_mvd_rate = rate_table[RATE_MVD +: 16];
-
-  // Each MV component of a lane has its own copy of ranked_valid to pick the half, so no copy
-  // drives more than about 20 multiplexer bits.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [1:0] first_half;                  // for the row and the column
-
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n || drop) begin
-        first_half <= 2'b00;
-      end else begin
-        first_half <= {2{issue}};
-      end
-    end
-
-    assign lane_mv[lane].row = first_half[0] ? ranked_mv[lane].row : ranked_mv[lane + 4].row;
-    assign lane_mv[lane].col = first_half[1] ? ranked_mv[lane].col : ranked_mv[lane + 4].col;
-    assign lane_in_list[lane] = (first_half[0] ? 4'(lane) : 4'(lane + 4)) < ranked_count;
-
-    for (genvar base = 0; base < 3; base++) begin : g_base
-      assign lane_row_class[lane][base] = mv_class(lane_mv[lane].row, ranked_mv[base].row);
-      assign lane_col_class[lane][base] = mv_class(lane_mv[lane].col, ranked_mv[base].col);
-    end
-  end
-
-  for (genvar base = 0; base < 3; base++) begin : g_predictor
-    assign lane_predictor_valid[base] = ranked_count > 4'(base);
-  end
-
-  logic cost_valid;
-  logic cost_second;
-
-  assign lane_candidate_load = ranked_valid || (cost_valid && !cost_second);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || drop) begin
-      ranked_valid <= 1'b0;
-      cost_valid <= 1'b0;
-      cost_second <= 1'b0;
-      result_valid <= 1'b0;
-      result_second <= 1'b0;
-    end else begin
-      ranked_valid <= issue;
-      if (ranked_valid) begin
-        cost_valid <= 1'b1;
-        cost_second <= 1'b0;
-      end else if (cost_second) begin
-        cost_valid <= 1'b0;
-        cost_second <= 1'b0;
-      end else begin
-        cost_second <= cost_valid;
-      end
-      result_valid <= cost_valid;
-      result_second <= cost_second;
-    end
-  end
-
-  // LANES AND OUTPUT REGISTER
-
-  assign lane_product_load = cost_valid;
-  assign hold_load = result_valid && !result_second;
-  assign list_load = land;
 
 endmodule
