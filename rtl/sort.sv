@@ -83,7 +83,7 @@ module sort
 
   // The rates, sign biases and frame geometry are copied next to their loads. The configuration
   // changes only while no descriptor is in flight, and the first read of a copy comes in the
-  // descriptor's cycle 3, so a copy one cycle behind is never stale when read.
+  // descriptor's cycle 4, so a copy one cycle behind is never stale when read.
   logic [RATES-1:0][11:0] rate_table;
   logic [REFS-1:0]        sign_bias;
   logic [8:0]             tile_col_start;
@@ -113,15 +113,22 @@ module sort
     return cells_t'(cells);
   endfunction
 
-  // The sums are formed as the block is captured at desc_start, and saturated a cycle later.
-  logic signed [13:0] block_height;
-  logic signed [13:0] block_width;
+  // The block comes from the scan, far away, so it is captured as it is at desc_start.
+  // The bounds are summed a cycle later and saturated in the cycle after that.
+  logic [5:0]         block_x8;
+  logic [11:0]        block_y8;
+  logic [1:0]         block_width_code;
+  logic [1:0]         block_height_code;
+  logic               sum_load;
+  logic               bounds_load;
+  logic signed [13:0] block_row;
   logic signed [13:0] block_col;
+  logic signed [13:0] block_width;
+  logic signed [13:0] block_height;
   logic signed [13:0] row_low_sum;
   logic signed [13:0] row_high_sum;
   logic signed [13:0] col_low_sum;
   logic signed [13:0] col_high_sum;
-  logic               bounds_load;
   cells_t             row_low;
   cells_t             row_high;
   cells_t             col_low;
@@ -132,24 +139,38 @@ module sort
   logic               extra_pair_12;
   block_state_t       pending;
 
-  assign block_height = 14'sd1 <<< info_height;
-  assign block_width = 14'sd1 <<< info_width;
-  assign block_col = 14'(tile_col_start) + 14'(info_x8);
-
   always_ff @(posedge clk) begin
     if (desc_start) begin
-      row_low_sum <= -14'(info_y8) - block_height - 14'sd2;
-      row_high_sum <= 14'(frame_rows) - 14'(info_y8) + 14'sd2;
-      col_low_sum <= -block_col - block_width - 14'sd2;
-      col_high_sum <= 14'(frame_cols) - block_col + 14'sd2;
+      block_x8 <= info_x8;
+      block_y8 <= info_y8;
+      block_width_code <= info_width;
+      block_height_code <= info_height;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sum_load <= 1'b0;
       bounds_load <= 1'b0;
     end else begin
-      bounds_load <= desc_start;
+      sum_load <= desc_start;
+      bounds_load <= sum_load;
+    end
+  end
+
+  always_comb begin
+    block_row = 14'(block_y8);
+    block_col = 14'(tile_col_start) + 14'(block_x8);
+    block_width = 14'sd1 <<< block_width_code;
+    block_height = 14'sd1 <<< block_height_code;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_load) begin
+      row_low_sum <= -block_row - block_height - 14'sd2;
+      row_high_sum <= 14'(frame_rows) - block_row + 14'sd2;
+      col_low_sum <= -block_col - block_width - 14'sd2;
+      col_high_sum <= 14'(frame_cols) - block_col + 14'sd2;
     end
   end
 
