@@ -490,6 +490,35 @@ module sort
     return result;
   endfunction
 
+  // The clamp of a negated MV compares the MV as it is against the negated bounds, so the
+  // negation runs beside the compares.
+  function automatic component_t clamp_negated(input component_t value, input cells_t low, input cells_t high);
+    logic signed [10:0] cells;
+    logic signed [10:0] low_negated;
+    logic signed [10:0] high_negated;
+    cells = 11'($signed(value[COMPONENT_BITS-1:6]));
+    low_negated = -11'(low);
+    high_negated = -11'(high);
+    if (cells > low_negated || (cells == low_negated && value[5:0] != 6'd0)) begin
+      return {low, 6'd0};
+    end
+    if (cells < high_negated) begin
+      return {high, 6'd0};
+    end
+    return -value;
+  endfunction
+
+  function automatic mv_t clamp_oriented(input mv_t value, input logic negate, input block_state_t bounds);
+    mv_t result;
+    if (negate) begin
+      result.row = clamp_negated(value.row, bounds.row_low, bounds.row_high);
+      result.col = clamp_negated(value.col, bounds.col_low, bounds.col_high);
+    end else begin
+      result = clamp_mv(value, bounds);
+    end
+    return result;
+  endfunction
+
   // An MV equals the negation of another when their sum is zero, which is checked bit by bit
   // without a carry chain: bit 0 of a ^ b is clear and every higher bit of a ^ b equals the
   // OR of a and b one bit below.
@@ -506,14 +535,31 @@ module sort
     return value == other;
   endfunction
 
-  function automatic logic [2:0] count_ones(input logic [6:0] bits);
-    logic [1:0] first;
-    logic [1:0] second;
-    logic [1:0] third;
-    first = 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
-    second = 2'(bits[3]) + 2'(bits[4]) + 2'(bits[5]);
-    third = 2'(first[0]) + 2'(second[0]) + 2'(bits[6]);
-    return {2'(first[1]) + 2'(second[1]) + 2'(third[1]), third[0]};
+  // Thermometer of the count of set bits: at_least[p] is set when p or more of the seven bits
+  // are. Bits 0 to 3 and bits 4 to 6 are counted apart and merged, which keeps the rank to a
+  // few gates where a binary count needs a chain of adders.
+  function automatic logic [8:0] at_least(input logic [6:0] bits);
+    logic [4:0] low;                         // low[k]: k or more of bits 0 to 3
+    logic [3:0] high;                        // high[k]: k or more of bits 4 to 6
+    logic [8:0] result;
+    low[0] = 1'b1;
+    low[1] = |bits[3:0];
+    low[2] = (bits[0] && bits[1]) || (bits[2] && bits[3]) || ((bits[0] || bits[1]) && (bits[2] || bits[3]));
+    low[3] = (bits[0] && bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3] && (bits[0] || bits[1]));
+    low[4] = &bits[3:0];
+    high[0] = 1'b1;
+    high[1] = |bits[6:4];
+    high[2] = (bits[4] && bits[5]) || (bits[4] && bits[6]) || (bits[5] && bits[6]);
+    high[3] = &bits[6:4];
+    result = '0;
+    for (int count = 0; count < 8; count++) begin
+      for (int part = 0; part < 5; part++) begin
+        if (count - part >= 0 && count - part < 4) begin
+          result[count] = result[count] || (low[part] && high[count - part]);
+        end
+      end
+    end
+    return result;
   endfunction
 
   // Stable descending ranks. The nearest section comes first, so an earlier entry goes ahead on
@@ -522,7 +568,7 @@ module sort
   logic [7:0]      in_stack;
   logic [7:0]      nearest;
   logic [7:0][6:0] ahead;                    // entries that sort before entry i, i itself left out
-  logic [7:0][2:0] rank;
+  logic [7:0][8:0] rank;                     // rank[i][p]: p or more entries sort before entry i
   logic [7:0][7:0] position;                 // position[p][i]: entry i sorts to place p
 
   for (genvar index = 0; index < 8; index++) begin : g_rank
@@ -539,17 +585,16 @@ module sort
       end
     end
 
-    assign rank[index] = count_ones(ahead[index]);
+    assign rank[index] = at_least(ahead[index]);
 
     for (genvar place = 0; place < 8; place++) begin : g_place
-      assign position[place][index] = in_stack[index] && rank[index] == 3'(place);
+      assign position[place][index] = in_stack[index] && rank[index][place] && !rank[index][place + 1];
     end
   end
 
   // Extra search: only a stack of zero or one entry takes extra MVs. The clamp is applied to
   // every candidate before the selection, so it runs beside the compares.
   mv_t [7:0]  clamped;
-  mv_t [2:0]  extra;
   mv_t [2:0]  extra_clamped;
   logic [2:0] extra_known;
   logic       equal_first;
@@ -559,9 +604,7 @@ module sort
   logic [2:0] short_valid;
 
   for (genvar index = 0; index < 3; index++) begin : g_extra
-    assign extra[index].row = bias ? -block.extra_mv[index].row : block.extra_mv[index].row;
-    assign extra[index].col = bias ? -block.extra_mv[index].col : block.extra_mv[index].col;
-    assign extra_clamped[index] = clamp_mv(extra[index], block);
+    assign extra_clamped[index] = clamp_oriented(block.extra_mv[index], bias, block);
     assign extra_known[index] = 2'(index) < block.extra_count;
   end
 
