@@ -30,6 +30,7 @@ module sort
   output logic                       bank_free,
   output logic                       back_busy,
 
+  output logic                       lane_class_load,
   output logic                       lane_candidate_load,
   output logic                       lane_product_load,
   output mv_t [3:0]                  lane_mv,
@@ -40,19 +41,17 @@ module sort
   output logic [2:0]                 lane_predictor_valid,
   output logic [15:0][11:0]          lane_mvd_rate,
   output logic                       lane_mode_valid,
-  output logic [1:0][11:0]           lane_mode_common,
-  output logic [3:0][2:0][11:0]      lane_mode_term,
+  output logic [3:0][14:0]           lane_mode_rate,
 
   output logic                       hold_load,
   output logic                       list_load,
-  input  logic                       output_busy,
-  input  logic                       ready_seen
+  input  logic                       output_busy
 );
 
   localparam int COMPONENT_BITS = $bits(mv_t) / 2;
-  localparam int COMPONENT_MAX = 2 ** (COMPONENT_BITS - 1) - 1;
 
   typedef logic signed [COMPONENT_BITS-1:0] component_t;
+  typedef logic signed [9:0]                cells_t;
 
   typedef struct packed {
     mv_t [7:0]       mv;
@@ -66,10 +65,10 @@ module sort
   } stack_state_t;
 
   typedef struct packed {
-    component_t         row_low;
-    component_t         row_high;
-    component_t         col_low;
-    component_t         col_high;
+    cells_t             row_low;
+    cells_t             row_high;
+    cells_t             col_low;
+    cells_t             col_high;
     mv_t [2:0]          extra_mv;
     logic [1:0]         extra_count;
     logic               extra_pair_01;
@@ -101,32 +100,39 @@ module sort
 
   // CLAMP BOUNDS OF THE NEXT BLOCK
 
-  // Every bound is 64 times a signed count of 8x8 cells. A count beyond -512..511 saturates to the
-  // range of an MV component, because such a bound clamps nothing.
-  function automatic component_t cell_bound(input logic signed [13:0] cells);
+  // A bound is kept as a signed count of 8x8 cells, saturated to -512..511, and the clamp
+  // scales it by 64. The top count stands for 32704 rather than the largest component. That
+  // changes no clamp, because no stack or extra MV exceeds 16384.
+  function automatic cells_t saturate(input logic signed [13:0] cells);
     if (cells > 14'sd511) begin
-      return component_t'(COMPONENT_MAX);
+      return cells_t'(511);
     end
     if (cells < -14'sd512) begin
-      return component_t'(-COMPONENT_MAX - 1);
+      return cells_t'(-512);
     end
-    return component_t'(cells) <<< 6;
+    return cells_t'(cells);
   endfunction
 
-  // The block is captured at desc_start and its bounds follow a cycle later.
+  // The block comes from the scan, far away, so it is captured as it is at desc_start.
+  // The bounds are summed a cycle later and saturated in the cycle after that.
   logic [5:0]         block_x8;
   logic [11:0]        block_y8;
   logic [1:0]         block_width_code;
   logic [1:0]         block_height_code;
+  logic               sum_load;
   logic               bounds_load;
   logic signed [13:0] block_row;
   logic signed [13:0] block_col;
   logic signed [13:0] block_width;
   logic signed [13:0] block_height;
-  component_t         row_low;
-  component_t         row_high;
-  component_t         col_low;
-  component_t         col_high;
+  logic signed [13:0] row_low_sum;
+  logic signed [13:0] row_high_sum;
+  logic signed [13:0] col_low_sum;
+  logic signed [13:0] col_high_sum;
+  cells_t             row_low;
+  cells_t             row_high;
+  cells_t             col_low;
+  cells_t             col_high;
   mv_t [2:0]          extra_mv;
   logic [1:0]         extra_count;
   logic               extra_pair_01;
@@ -144,9 +150,11 @@ module sort
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sum_load <= 1'b0;
       bounds_load <= 1'b0;
     end else begin
-      bounds_load <= desc_start;
+      sum_load <= desc_start;
+      bounds_load <= sum_load;
     end
   end
 
@@ -158,11 +166,20 @@ module sort
   end
 
   always_ff @(posedge clk) begin
+    if (sum_load) begin
+      row_low_sum <= -block_row - block_height - 14'sd2;
+      row_high_sum <= 14'(frame_rows) - block_row + 14'sd2;
+      col_low_sum <= -block_col - block_width - 14'sd2;
+      col_high_sum <= 14'(frame_cols) - block_col + 14'sd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (bounds_load) begin
-      row_low <= cell_bound(-block_row - block_height - 14'sd2);
-      row_high <= cell_bound(14'(frame_rows) - block_row + 14'sd2);
-      col_low <= cell_bound(-block_col - block_width - 14'sd2);
-      col_high <= cell_bound(14'(frame_cols) - block_col + 14'sd2);
+      row_low <= saturate(row_low_sum);
+      row_high <= saturate(row_high_sum);
+      col_low <= saturate(col_low_sum);
+      col_high <= saturate(col_high_sum);
     end
   end
 
@@ -170,7 +187,7 @@ module sort
     .clk           (clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
-    .sign_bias     (cfg.sign_bias),
+    .sign_bias     (sign_bias),
     .desc_start    (desc_start),
     .info_width    (info_width),
     .info_height   (info_height),
@@ -224,58 +241,26 @@ module sort
   // LIST SEQUENCE
 
   // Lists are issued in order, one every two cycles. A list that reaches a full output register
-  // is dropped with those behind it, and issue restarts from it; its bank still holds it.
+  // waits at the end of the lanes, and the lanes and the issue stop with it (stall) until the
+  // register is taken.
   logic       issue_bank;
   logic [2:0] issue_ref;
   logic       land_bank;
   logic [2:0] land_ref;
   logic       issued_last;
-  logic       bypass;
-  logic       issue;
+  logic       at_land;
+  logic       stall;
+  logic       advance;
   logic       land;
-  logic       drop;
-  logic       result_valid;
-  logic       result_second;
 
-  assign bypass = copy && copy_bank == issue_bank && issue_ref == 3'd0;
-  assign land = result_valid && result_second && !output_busy;
-  assign drop = result_valid && result_second && output_busy;
-  assign issue = !issued_last && !drop && (bank_valid[issue_bank] || bypass) && (!output_busy || ready_seen);
+  assign stall = at_land && output_busy;
+  assign advance = !stall;
+  assign land = at_land && !output_busy;
 
-  logic       next_uncopied;
-  logic [1:0] next_bank_valid;
-  logic       next_copy_bank;
-  logic       next_issue_bank;
-  logic [2:0] next_issue_ref;
   logic       next_land_bank;
   logic [2:0] next_land_ref;
 
   always_comb begin
-    next_uncopied = uncopied;
-    next_bank_valid = bank_valid;
-    next_copy_bank = copy_bank;
-    if (copy) begin
-      next_uncopied = 1'b0;
-      next_bank_valid[copy_bank] = 1'b1;
-      next_copy_bank = !copy_bank;
-    end
-    if (desc_start) begin
-      next_uncopied = 1'b1;
-    end
-    if (land && land_ref == 3'd6) begin
-      next_bank_valid[land_bank] = 1'b0;
-    end
-
-    next_issue_bank = issue_bank;
-    next_issue_ref = issue_ref;
-    if (drop) begin
-      next_issue_bank = land_bank;
-      next_issue_ref = land_ref;
-    end else if (issue) begin
-      next_issue_bank = issue_ref == 3'd6 ? !issue_bank : issue_bank;
-      next_issue_ref = issue_ref == 3'd6 ? 3'd0 : issue_ref + 3'd1;
-    end
-
     next_land_bank = land_bank;
     next_land_ref = land_ref;
     if (land) begin
@@ -284,30 +269,90 @@ module sort
     end
   end
 
-  // ADMISSION
+  // stack_done comes from far away, so the next state is formed for both of its values from
+  // local registers and picked by it at the end.
+  localparam int LINES = 2 * REFS + 1;       // bank 0 LAST..ALTREF, bank 1 LAST..ALTREF, the stacks
+  localparam int BACKLOG_LIMIT = 8;
 
-  // A descriptor's first list must issue by its cycle 19 to be taken in cycle 24. After a stall
-  // the waiting list leaves in cycle 0 and issue restarts in cycle 1, so at most 9 lists of
-  // earlier descriptors may still be waiting to issue when it is admitted.
-  localparam int BACKLOG_LIMIT = 9;
+  for (genvar done = 0; done < 2; done++) begin : g_step
+    logic             copy_now;
+    logic             bypass;
+    logic             step_issue;
+    logic             step_uncopied;
+    logic [1:0]       step_bank_valid;
+    logic             step_copy_bank;
+    logic             step_issue_bank;
+    logic [2:0]       step_issue_ref;
+    logic [LINES-1:0] select;
+    logic [4:0]       waiting;               // lists of earlier descriptors not yet issued
 
-  // While the output register is full, lists in flight count as not issued, because they may be
-  // dropped and issued again. Both answers are registered and output_busy picks one, since it
-  // depends on out_ready a cycle earlier. A descriptor that waits in the stacks for a bank is
-  // over the limit, so the next one is held back until the copy.
-  logic [4:0] next_unlanded;         // lists not yet in the output register
-  logic [4:0] next_in_flight;        // issued lists not yet landed or dropped
-  logic       room_empty;
-  logic       room_full;
+    always_comb begin
+      copy_now = (1'(done) || copy_wait) && !bank_valid[copy_bank];
+      bypass = copy_now && copy_bank == issue_bank && issue_ref == 3'd0;
+      step_issue = !issued_last && advance && (bank_valid[issue_bank] || bypass);
+      step_uncopied = desc_start || (uncopied && !copy_now);
+      step_bank_valid = bank_valid;
+      if (copy_now) begin
+        step_bank_valid[copy_bank] = 1'b1;
+      end
+      if (land && land_ref == 3'd6) begin
+        step_bank_valid[land_bank] = 1'b0;
+      end
+      step_copy_bank = copy_now ? !copy_bank : copy_bank;
+      step_issue_bank = issue_bank;
+      step_issue_ref = issue_ref;
+      if (step_issue) begin
+        step_issue_bank = issue_ref == 3'd6 ? !issue_bank : issue_bank;
+        step_issue_ref = issue_ref == 3'd6 ? 3'd0 : issue_ref + 3'd1;
+      end
+    end
 
-  always_comb begin
-    next_unlanded = 5'd7 * (5'(next_bank_valid[0]) + 5'(next_bank_valid[1]) + 5'(next_uncopied))
-                    - 5'(next_land_ref);
-    next_in_flight = 5'(next_issue_ref) - 5'(next_land_ref);
-    if (next_issue_bank != next_land_bank) begin
-      next_in_flight = next_in_flight + 5'd7;
+    // Whenever the issue points at a bank that is not loaded yet, an issue can only happen
+    // through the bypass, so the stacks are the source.
+    always_comb begin
+      select = '0;
+      if (step_issue_bank == step_copy_bank && step_issue_ref == 3'd0 && !step_bank_valid[step_issue_bank]) begin
+        select[LINES - 1] = 1'b1;
+      end else begin
+        select[REFS * int'(step_issue_bank) + int'(step_issue_ref)] = 1'b1;
+      end
+    end
+
+    // Every list of a loaded bank that is not issued yet, and the seven lists in the stacks.
+    always_comb begin
+      waiting = 5'd7 * (5'(step_bank_valid[0]) + 5'(step_bank_valid[1]) + 5'(step_uncopied)) - 5'(step_issue_ref);
+      if (step_issue_bank != next_land_bank) begin
+        waiting = waiting - 5'd7;
+      end
     end
   end
+
+  // ADMISSION
+
+  // A descriptor's first list must issue by its cycle 18 to be taken in cycle 24. bank_free in
+  // cycle -1 admits it in cycle 0, and the room flags hold the state at the start of cycle -1.
+  // With out_ready high from cycle 0 on, stalls can only fall in cycles -1 and 0, so with at
+  // most eight lists waiting the last of them issues by cycle 16. Nine are allowed when one of
+  // them issues in cycle -1 for certain (no issue in the cycle before, no stall now), which
+  // leaves at most one stall cycle. Steady state is such a case.
+  logic room;                                // at most BACKLOG_LIMIT lists waiting
+  logic room_after_issue;                    // at most one list more
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+      room_after_issue <= 1'b0;
+    end else if (stack_done) begin
+      room <= g_step[1].waiting <= 5'(BACKLOG_LIMIT);
+      room_after_issue <= g_step[1].waiting <= 5'(BACKLOG_LIMIT + 1);
+    end else begin
+      room <= g_step[0].waiting <= 5'(BACKLOG_LIMIT);
+      room_after_issue <= g_step[0].waiting <= 5'(BACKLOG_LIMIT + 1);
+    end
+  end
+
+  assign bank_free = room || (room_after_issue && !issued_last && !stall);
+  assign back_busy = uncopied || |bank_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,42 +360,30 @@ module sort
       copy_wait <= 1'b0;
       bank_valid <= 2'b00;
       copy_bank <= 1'b0;
-      room_empty <= 1'b0;
-      room_full <= 1'b0;
       issue_bank <= 1'b0;
       issue_ref <= 3'd0;
       land_bank <= 1'b0;
       land_ref <= 3'd0;
-      issued_last <= 1'b0;
     end else begin
-      uncopied <= next_uncopied;
+      uncopied <= stack_done ? g_step[1].step_uncopied : g_step[0].step_uncopied;
       copy_wait <= (stack_done || copy_wait) && !copy;
-      bank_valid <= next_bank_valid;
-      copy_bank <= next_copy_bank;
-      room_empty <= next_unlanded - next_in_flight <= 5'(BACKLOG_LIMIT);
-      room_full <= next_unlanded <= 5'(BACKLOG_LIMIT);
-      issued_last <= issue;
-      issue_bank <= next_issue_bank;
-      issue_ref <= next_issue_ref;
+      bank_valid <= stack_done ? g_step[1].step_bank_valid : g_step[0].step_bank_valid;
+      copy_bank <= stack_done ? g_step[1].step_copy_bank : g_step[0].step_copy_bank;
+      issue_bank <= stack_done ? g_step[1].step_issue_bank : g_step[0].step_issue_bank;
+      issue_ref <= stack_done ? g_step[1].step_issue_ref : g_step[0].step_issue_ref;
       land_bank <= next_land_bank;
       land_ref <= next_land_ref;
     end
   end
 
-  assign bank_free = output_busy ? room_full : room_empty;
-  assign back_busy = uncopied || |bank_valid;
-
   // STAGE 1: RANKS, EXTRA SEARCH, CLAMPING AND CONTEXTS
 
-  // Only LAST's list at the copy is read from the stacks. Whenever the issue points at a bank
-  // that is not loaded yet, an issue can only happen through the bypass, so the source is picked
-  // by registers and stack_done stays off the wide multiplexer. The one-hot select is registered
-  // from the next pointers and copied per slice, so no copy drives more than about 40 bits.
-  localparam int LINES = 2 * REFS + 1;       // bank 0 LAST..ALTREF, bank 1 LAST..ALTREF, the stacks
-  localparam int STATE_SLICES = 8;
+  // Only LAST's list at the copy is read from the stacks. The one-hot select is registered from
+  // the next pointers and copied per slice, so no copy drives more than about 21 bits. Each
+  // copy holds the inverted select, so the flop's inverted output drives the multiplexer.
+  localparam int STATE_SLICES = 16;
   localparam int BLOCK_SLICES = 4;
 
-  logic [LINES-1:0]                 next_select;
   logic [LINES-1:0][STATE_BITS-1:0] line_state;
   logic [2:0][BLOCK_BITS-1:0]       line_block;
   logic [STATE_BITS-1:0]            source_word;
@@ -358,15 +391,6 @@ module sort
   stack_state_t                     source;
   block_state_t                     block;
   logic                             bias;
-
-  always_comb begin
-    next_select = '0;
-    if (next_issue_bank == next_copy_bank && next_issue_ref == 3'd0 && !next_bank_valid[next_issue_bank]) begin
-      next_select[LINES - 1] = 1'b1;
-    end else begin
-      next_select[REFS * int'(next_issue_bank) + int'(next_issue_ref)] = 1'b1;
-    end
-  end
 
   for (genvar bank_index = 0; bank_index < 2; bank_index++) begin : g_line
     for (genvar reference = 0; reference < REFS; reference++) begin : g_reference
@@ -382,17 +406,22 @@ module sort
     localparam int LOW = slice * STATE_BITS / STATE_SLICES;
     localparam int HIGH = (slice + 1) * STATE_BITS / STATE_SLICES;
 
+    logic [LINES-1:0]                 select_n;
     logic [LINES-1:0]                 select;
     logic [LINES-1:0][HIGH-LOW-1:0]   masked;
     logic [HIGH-LOW-1:0]              merged;
 
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
-        select <= LINES'(1) << (LINES - 1);
+        select_n <= ~(LINES'(1) << (LINES - 1));
+      end else if (stack_done) begin
+        select_n <= ~g_step[1].select;
       end else begin
-        select <= next_select;
+        select_n <= ~g_step[0].select;
       end
     end
+
+    assign select = ~select_n;
 
     for (genvar line = 0; line < LINES; line++) begin : g_mask
       assign masked[line] = select[line] ? line_state[line][HIGH-1:LOW] : '0;
@@ -413,16 +442,21 @@ module sort
     localparam int LOW = slice * BLOCK_BITS / BLOCK_SLICES;
     localparam int HIGH = (slice + 1) * BLOCK_BITS / BLOCK_SLICES;
 
-    logic [2:0]              select;
+    logic [2:0]               select_n;
+    logic [2:0]               select;
     logic [2:0][HIGH-LOW-1:0] masked;
 
     (* keep *) always_ff @(posedge clk) begin
       if (!rst_n) begin
-        select <= 3'b100;
+        select_n <= 3'b011;
+      end else if (stack_done) begin
+        select_n <= ~{g_step[1].select[LINES - 1], |g_step[1].select[2 * REFS - 1:REFS], |g_step[1].select[REFS-1:0]};
       end else begin
-        select <= {next_select[LINES - 1], |next_select[2 * REFS - 1:REFS], |next_select[REFS-1:0]};
+        select_n <= ~{g_step[0].select[LINES - 1], |g_step[0].select[2 * REFS - 1:REFS], |g_step[0].select[REFS-1:0]};
       end
     end
+
+    assign select = ~select_n;
 
     for (genvar line = 0; line < 3; line++) begin : g_mask
       assign masked[line] = select[line] ? line_block[line][HIGH-1:LOW] : '0;
@@ -435,12 +469,16 @@ module sort
   assign block = block_word;
   assign bias = sign_bias[issue_ref];
 
-  function automatic component_t clamp(input component_t value, input component_t low, input component_t high);
-    if (value < low) begin
-      return low;
+  // Bounds are multiples of 64, so a component is compared by its count of 64s, and only a
+  // count equal to the upper bound needs the low bits.
+  function automatic component_t clamp(input component_t value, input cells_t low, input cells_t high);
+    cells_t cells;
+    cells = value[COMPONENT_BITS-1:6];
+    if (cells < low) begin
+      return {low, 6'd0};
     end
-    if (value > high) begin
-      return high;
+    if (cells > high || (cells == high && value[5:0] != 6'd0)) begin
+      return {high, 6'd0};
     end
     return value;
   endfunction
@@ -452,14 +490,76 @@ module sort
     return result;
   endfunction
 
-  function automatic logic [2:0] count_ones(input logic [6:0] bits);
-    logic [1:0] first;
-    logic [1:0] second;
-    logic [1:0] third;
-    first = 2'(bits[0]) + 2'(bits[1]) + 2'(bits[2]);
-    second = 2'(bits[3]) + 2'(bits[4]) + 2'(bits[5]);
-    third = 2'(first[0]) + 2'(second[0]) + 2'(bits[6]);
-    return {2'(first[1]) + 2'(second[1]) + 2'(third[1]), third[0]};
+  // The clamp of a negated MV compares the MV as it is against the negated bounds, so the
+  // negation runs beside the compares.
+  function automatic component_t clamp_negated(input component_t value, input cells_t low, input cells_t high);
+    logic signed [10:0] cells;
+    logic signed [10:0] low_negated;
+    logic signed [10:0] high_negated;
+    cells = 11'($signed(value[COMPONENT_BITS-1:6]));
+    low_negated = -11'(low);
+    high_negated = -11'(high);
+    if (cells > low_negated || (cells == low_negated && value[5:0] != 6'd0)) begin
+      return {low, 6'd0};
+    end
+    if (cells < high_negated) begin
+      return {high, 6'd0};
+    end
+    return -value;
+  endfunction
+
+  function automatic mv_t clamp_oriented(input mv_t value, input logic negate, input block_state_t bounds);
+    mv_t result;
+    if (negate) begin
+      result.row = clamp_negated(value.row, bounds.row_low, bounds.row_high);
+      result.col = clamp_negated(value.col, bounds.col_low, bounds.col_high);
+    end else begin
+      result = clamp_mv(value, bounds);
+    end
+    return result;
+  endfunction
+
+  // An MV equals the negation of another when their sum is zero, which is checked bit by bit
+  // without a carry chain: bit 0 of a ^ b is clear and every higher bit of a ^ b equals the
+  // OR of a and b one bit below.
+  function automatic logic sum_zero(input component_t first, input component_t second);
+    logic [COMPONENT_BITS-1:0] carry_in;
+    carry_in = {(first[COMPONENT_BITS-2:0] | second[COMPONENT_BITS-2:0]), 1'b0};
+    return ((first ^ second) ^ carry_in) == '0;
+  endfunction
+
+  function automatic logic same_oriented(input mv_t value, input logic negate, input mv_t other);
+    if (negate) begin
+      return sum_zero(value.row, other.row) && sum_zero(value.col, other.col);
+    end
+    return value == other;
+  endfunction
+
+  // Thermometer of the count of set bits: at_least[p] is set when p or more of the seven bits
+  // are. Bits 0 to 3 and bits 4 to 6 are counted apart and merged, which keeps the rank to a
+  // few gates where a binary count needs a chain of adders.
+  function automatic logic [8:0] at_least(input logic [6:0] bits);
+    logic [4:0] low;                         // low[k]: k or more of bits 0 to 3
+    logic [3:0] high;                        // high[k]: k or more of bits 4 to 6
+    logic [8:0] result;
+    low[0] = 1'b1;
+    low[1] = |bits[3:0];
+    low[2] = (bits[0] && bits[1]) || (bits[2] && bits[3]) || ((bits[0] || bits[1]) && (bits[2] || bits[3]));
+    low[3] = (bits[0] && bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3] && (bits[0] || bits[1]));
+    low[4] = &bits[3:0];
+    high[0] = 1'b1;
+    high[1] = |bits[6:4];
+    high[2] = (bits[4] && bits[5]) || (bits[4] && bits[6]) || (bits[5] && bits[6]);
+    high[3] = &bits[6:4];
+    result = '0;
+    for (int count = 0; count < 8; count++) begin
+      for (int part = 0; part < 5; part++) begin
+        if (count - part >= 0 && count - part < 4) begin
+          result[count] = result[count] || (low[part] && high[count - part]);
+        end
+      end
+    end
+    return result;
   endfunction
 
   // Stable descending ranks. The nearest section comes first, so an earlier entry goes ahead on
@@ -468,7 +568,7 @@ module sort
   logic [7:0]      in_stack;
   logic [7:0]      nearest;
   logic [7:0][6:0] ahead;                    // entries that sort before entry i, i itself left out
-  logic [7:0][2:0] rank;
+  logic [7:0][8:0] rank;                     // rank[i][p]: p or more entries sort before entry i
   logic [7:0][7:0] position;                 // position[p][i]: entry i sorts to place p
 
   for (genvar index = 0; index < 8; index++) begin : g_rank
@@ -485,36 +585,34 @@ module sort
       end
     end
 
-    assign rank[index] = count_ones(ahead[index]);
+    assign rank[index] = at_least(ahead[index]);
 
     for (genvar place = 0; place < 8; place++) begin : g_place
-      assign position[place][index] = in_stack[index] && rank[index] == 3'(place);
+      assign position[place][index] = in_stack[index] && rank[index][place] && !rank[index][place + 1];
     end
   end
 
   // Extra search: only a stack of zero or one entry takes extra MVs. The clamp is applied to
   // every candidate before the selection, so it runs beside the compares.
   mv_t [7:0]  clamped;
-  mv_t [2:0]  extra;
   mv_t [2:0]  extra_clamped;
   logic [2:0] extra_known;
   logic       equal_first;
   logic       equal_second;
   logic       empty_stack;
-  mv_t [2:0]  short_mv;
+  logic       short_stack;
   logic [2:0] short_valid;
 
   for (genvar index = 0; index < 3; index++) begin : g_extra
-    assign extra[index].row = bias ? -block.extra_mv[index].row : block.extra_mv[index].row;
-    assign extra[index].col = bias ? -block.extra_mv[index].col : block.extra_mv[index].col;
-    assign extra_clamped[index] = clamp_mv(extra[index], block);
+    assign extra_clamped[index] = clamp_oriented(block.extra_mv[index], bias, block);
     assign extra_known[index] = 2'(index) < block.extra_count;
   end
 
   always_comb begin
     empty_stack = source.count == 4'd0;
-    equal_first = extra_known[0] && extra[0] == source.mv[0];
-    equal_second = extra_known[1] && extra[1] == source.mv[0];
+    short_stack = source.count < 4'd2;
+    equal_first = extra_known[0] && same_oriented(block.extra_mv[0], bias, source.mv[0]);
+    equal_second = extra_known[1] && same_oriented(block.extra_mv[1], bias, source.mv[0]);
     if (empty_stack) begin
       short_valid = {extra_known[2] && block.extra_pair_12, extra_known[1:0]};
     end else if (equal_first) begin
@@ -524,15 +622,36 @@ module sort
     end else begin
       short_valid = {extra_known[1] && block.extra_pair_01, extra_known[0], 1'b1};
     end
-    short_mv[0] = empty_stack ? extra_clamped[0] : clamped[0];
-    short_mv[1] = empty_stack || equal_first ? extra_clamped[1] : extra_clamped[0];
-    short_mv[2] = empty_stack || equal_first || equal_second ? extra_clamped[2] : extra_clamped[1];
+  end
+
+  // The extra MVs that can fill places 1 and 2 are chosen before the compares with entry 0,
+  // which pick among them at the end. A short stack places nothing beyond its count, and a
+  // single entry stays in place 0, so the fill is ORed into the placed list.
+  mv_t [1:0] fill_matched;                   // places 1 and 2 after an empty stack or a match of extra 0
+  mv_t [1:0] fill_unmatched;
+  mv_t [2:0] filled;
+
+  always_comb begin
+    fill_matched[0] = extra_known[1] ? extra_clamped[1] : '0;
+    fill_matched[1] = extra_known[2] && block.extra_pair_12 ? extra_clamped[2] : '0;
+    fill_unmatched[0] = extra_known[0] ? extra_clamped[0] : '0;
+    fill_unmatched[1] = extra_known[1] && block.extra_pair_01 ? extra_clamped[1] : '0;
+    filled[0] = empty_stack && extra_known[0] ? extra_clamped[0] : '0;
+    filled[1] = '0;
+    filled[2] = '0;
+    if (short_stack) begin
+      filled[1] = empty_stack || equal_first ? fill_matched[0] : fill_unmatched[0];
+      if (empty_stack || equal_first) begin
+        filled[2] = fill_matched[1];
+      end else if (!equal_second) begin
+        filled[2] = fill_unmatched[1];
+      end
+    end
   end
 
   mv_t [7:0]  placed;
   mv_t [7:0]  list_mv;
   logic [3:0] list_count;
-  logic       short_stack;
 
   for (genvar index = 0; index < 8; index++) begin : g_clamp
     assign clamped[index] = clamp_mv(source.mv[index], block);
@@ -548,15 +667,14 @@ module sort
   end
 
   always_comb begin
-    short_stack = source.count < 4'd2;
     list_count = source.count;
     if (short_stack) begin
       list_count = {2'b00, short_valid[0]} + {2'b00, short_valid[1]} + {2'b00, short_valid[2]};
     end
     for (int place = 0; place < 8; place++) begin
       list_mv[place] = placed[place];
-      if (short_stack) begin
-        list_mv[place] = place < 3 && short_valid[place] ? short_mv[place] : '0;
+      if (place < 3) begin
+        list_mv[place] = placed[place] | filled[place];
       end
     end
   end
@@ -591,8 +709,9 @@ module sort
     end
   end
 
-  mv_t [7:0]       ranked_mv;
-  logic [3:0]      ranked_count;
+  logic             issue;
+  mv_t [7:0]        ranked_mv;
+  logic [3:0]       ranked_count;
   logic [11:0]      ranked_newmv_flag;
   logic [11:0]      ranked_other_flag;
   logic [11:0]      ranked_global_flag;
@@ -600,9 +719,9 @@ module sort
   logic [11:0]      ranked_near_flag;
   logic [2:0][11:0] ranked_drl_stay;
   logic [2:0][11:0] ranked_drl_move;
-  logic            ranked_valid;
+  logic             ranked_clk;
 
-  logic            ranked_clk;
+  assign issue = stack_done ? g_step[1].step_issue : g_step[0].step_issue;
 
   clock_gate u_ranked_gate (
     .clk         (clk),
@@ -625,45 +744,172 @@ module sort
     end
   end
 
-  // STAGE 2: CLASSES AND RATE TERMS, ONE HALF OF THE LIST A CYCLE
+  // LANE PIPELINE
 
-  // The ranked list stays in place for two cycles. The lanes take entries 0 to 3 in the first
-  // and entries 4 to 7 in the second. Their MV difference classes are formed here, and the lanes
-  // look up and add the rates.
+  // The ranked list stays in place for two cycles. The lanes register the MV difference classes
+  // of entries 0 to 3 in the first and of entries 4 to 7 in the second, form the seed rates a
+  // cycle later, and the least rate times lambda a cycle after that. Every stage holds while
+  // the pipeline stalls.
+  logic ranked_valid;                        // the lanes take entries 0 to 3
+  logic seed_valid;
+  logic seed_second;
+  logic cost_valid;
+  logic cost_second;
+  logic result_valid;
+  logic result_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_last <= 1'b0;
+      ranked_valid <= 1'b0;
+      seed_valid <= 1'b0;
+      seed_second <= 1'b0;
+      cost_valid <= 1'b0;
+      cost_second <= 1'b0;
+      result_valid <= 1'b0;
+      result_second <= 1'b0;
+    end else if (advance) begin
+      issued_last <= issue;
+      ranked_valid <= issue;
+      if (ranked_valid) begin
+        seed_valid <= 1'b1;
+        seed_second <= 1'b0;
+      end else if (seed_second) begin
+        seed_valid <= 1'b0;
+        seed_second <= 1'b0;
+      end else begin
+        seed_second <= seed_valid;
+      end
+      cost_valid <= seed_valid;
+      cost_second <= seed_second;
+      result_valid <= cost_valid;
+      result_second <= cost_second;
+    end
+  end
+
+  assign at_land = result_valid && result_second;
+
+  assign lane_class_load = (ranked_valid || (seed_valid && !seed_second)) && advance;
+  assign lane_candidate_load = seed_valid && advance;
+  assign lane_product_load = cost_valid && advance;
+  assign lane_mode_valid = seed_valid && !seed_second;
+  assign hold_load = result_valid && !result_second;
+  assign list_load = land;
+
+  // STAGE 2: CLASSES, ONE HALF OF THE LIST A CYCLE
 
   // Class of one MV difference component: 0 for equal components, else 1 + floor(log2 |d|), at
-  // most 15. A negative d reaches class k when d <= -2^(k-1), that is when its bits from k-1 up
-  // are not all ones or the bits below k-1 are all zero, so d is never negated.
+  // most 15. Class k or more means |d| >= 2^(k-1). For d >= 0 that is a set bit from k-1 up.
+  // For d < 0 it is a clear bit from k-1 up or no set bit below k-1, so d is never negated.
+  // The conditions hold for every k up to the class, which is encoded from them directly. The
+  // reductions over the bits above and below each position are formed in four doubling steps.
   function automatic logic [3:0] mv_class(input component_t value, input component_t base);
     logic signed [COMPONENT_BITS:0] difference;
     logic [COMPONENT_BITS-1:0]      bits;
-    logic [COMPONENT_BITS-1:0]      low_mask;
+    logic                           negative;
+    logic [COMPONENT_BITS-1:0]      any_above;         // any_above[i]: a set bit from i up
+    logic [COMPONENT_BITS-1:0]      all_above;         // all_above[i]: every bit from i up set
+    logic [COMPONENT_BITS-1:0]      any_below;         // any_below[i]: a set bit from i down
+    logic [COMPONENT_BITS-1:0]      any_step;
+    logic [COMPONENT_BITS-1:0]      all_step;
+    logic [COMPONENT_BITS-1:0]      below_step;
+    logic [16:0]                    reached;           // reached[k]: class k or more
     logic [3:0]                     result;
     difference = (COMPONENT_BITS + 1)'(value) - (COMPONENT_BITS + 1)'(base);
     bits = difference[COMPONENT_BITS-1:0];
-    result = 4'd0;
-    for (int class_index = 1; class_index < 16; class_index++) begin
-      low_mask = (COMPONENT_BITS)'((1 << (class_index - 1)) - 1);
-      if (difference[COMPONENT_BITS] ? ((bits | low_mask) != '1) || ((bits & low_mask) == '0)
-                                     : (bits & ~low_mask) != '0) begin
-        result = 4'(class_index);
+    negative = difference[COMPONENT_BITS];
+    any_above = bits;
+    all_above = bits;
+    any_below = bits;
+    for (int step = 1; step < COMPONENT_BITS; step = step * 2) begin
+      any_step = any_above;
+      all_step = all_above;
+      below_step = any_below;
+      for (int index = 0; index < COMPONENT_BITS; index++) begin
+        if (index + step < COMPONENT_BITS) begin
+          any_above[index] = any_step[index] || any_step[index + step];
+          all_above[index] = all_step[index] && all_step[index + step];
+        end
+        if (index >= step) begin
+          any_below[index] = below_step[index] || below_step[index - step];
+        end
       end
+    end
+    reached = '0;
+    reached[1] = negative || any_above[0];
+    for (int class_index = 2; class_index < 16; class_index++) begin
+      reached[class_index] = negative ? !all_above[class_index - 1] || !any_below[class_index - 2]
+                                      : any_above[class_index - 1];
+    end
+    result[3] = reached[8];
+    result[2] = (reached[4] && !reached[8]) || reached[12];
+    result[1] = (reached[2] && !reached[4]) || (reached[6] && !reached[8]) || (reached[10] && !reached[12]) || reached[14];
+    result[0] = 1'b0;
+    for (int class_index = 1; class_index < 16; class_index += 2) begin
+      result[0] = result[0] || (reached[class_index] && !reached[class_index + 1]);
     end
     return result;
   endfunction
 
-  // Three rates are compressed in carry-save form before one carry-propagate add.
+  // Each byte of a lane's MV has its own copy of the half select, so no copy drives more than
+  // about ten multiplexer bits. The copies hold the inverted select, like the slices.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [3:0] first_half_n;                // row low and high byte, column low and high byte
+    logic [3:0] first_half;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first_half_n <= 4'b1111;
+      end else if (advance) begin
+        first_half_n <= {4{!issue}};
+      end
+    end
+
+    assign first_half = ~first_half_n;
+
+    assign lane_mv[lane].row[7:0] = first_half[0] ? ranked_mv[lane].row[7:0] : ranked_mv[lane + 4].row[7:0];
+    assign lane_mv[lane].row[15:8] = first_half[1] ? ranked_mv[lane].row[15:8] : ranked_mv[lane + 4].row[15:8];
+    assign lane_mv[lane].col[7:0] = first_half[2] ? ranked_mv[lane].col[7:0] : ranked_mv[lane + 4].col[7:0];
+    assign lane_mv[lane].col[15:8] = first_half[3] ? ranked_mv[lane].col[15:8] : ranked_mv[lane + 4].col[15:8];
+    assign lane_in_list[lane] = (first_half[1] ? 4'(lane) : 4'(lane + 4)) < ranked_count;
+
+    for (genvar base = 0; base < 3; base++) begin : g_base
+      assign lane_row_class[lane][base] = mv_class(lane_mv[lane].row, ranked_mv[base].row);
+      assign lane_col_class[lane][base] = mv_class(lane_mv[lane].col, ranked_mv[base].col);
+    end
+  end
+
+  // RATES OF THE RANKED LIST
+
+  // The rate terms are summed in the first cycle of the ranked list and held for both seed
+  // cycles, because the next ranked list replaces this one before the second.
+  function automatic logic [29:0] compress(input logic [14:0] first, input logic [14:0] second,
+                                           input logic [14:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
   function automatic logic [14:0] add_three(input logic [11:0] first, input logic [11:0] second,
                                             input logic [11:0] third);
-    logic [14:0] total;
-    logic [14:0] carries;
-    total = 15'(first) ^ 15'(second) ^ 15'(third);
-    carries = ((15'(first) & 15'(second)) | (15'(first) & 15'(third)) | (15'(second) & 15'(third))) << 1;
-    return total + carries;
+    logic [29:0] pair;
+    pair = compress(15'(first), 15'(second), 15'(third));
+    return pair[29:15] + pair[14:0];
+  endfunction
+
+  function automatic logic [14:0] add_five(input logic [11:0] first, input logic [11:0] second,
+                                           input logic [11:0] third, input logic [11:0] fourth,
+                                           input logic [11:0] fifth);
+    logic [29:0] pair;
+    pair = compress(15'(first), 15'(second), 15'(third));
+    pair = compress(pair[29:15], pair[14:0], 15'(fourth));
+    pair = compress(pair[29:15], pair[14:0], 15'(fifth));
+    return pair[29:15] + pair[14:0];
   endfunction
 
   logic [2:0][11:0] drl_stay;
   logic [2:0][11:0] drl_move;
+  logic [2:0][14:0] newmv_rate;
+  logic [3:0][14:0] mode_rate;
+  logic [2:0]       predictor_valid;
 
   // DRL terms are zeroed where the list is too short for the DRL bit to be coded.
   always_comb begin
@@ -674,79 +920,32 @@ module sort
         drl_stay[index] = 12'd0;
         drl_move[index] = 12'd0;
       end
+      predictor_valid[index] = ranked_count > 4'(index);
     end
-    lane_newmv_rate[0] = add_three(ranked_newmv_flag, drl_stay[0], 12'd0);
-    lane_newmv_rate[1] = add_three(ranked_newmv_flag, drl_move[0], drl_stay[1]);
-    lane_newmv_rate[2] = add_three(ranked_newmv_flag, drl_move[0], drl_move[1]);
-    lane_mode_common = {ranked_global_flag, ranked_other_flag};
-    lane_mode_term[0] = {12'd0, 12'd0, ranked_nearest_flag};
-    lane_mode_term[1] = {12'd0, drl_stay[1], ranked_near_flag};
-    lane_mode_term[2] = {drl_stay[2], drl_move[1], ranked_near_flag};
-    lane_mode_term[3] = {drl_move[2], drl_move[1], ranked_near_flag};
+    newmv_rate[0] = add_three(ranked_newmv_flag, drl_stay[0], 12'd0);
+    newmv_rate[1] = add_three(ranked_newmv_flag, drl_move[0], drl_stay[1]);
+    newmv_rate[2] = add_three(ranked_newmv_flag, drl_move[0], drl_move[1]);
+    mode_rate[0] = add_three(ranked_other_flag, ranked_global_flag, ranked_nearest_flag);
+    mode_rate[1] = add_five(ranked_other_flag, ranked_global_flag, ranked_near_flag, drl_stay[1], 12'd0);
+    mode_rate[2] = add_five(ranked_other_flag, ranked_global_flag, ranked_near_flag, drl_move[1], drl_stay[2]);
+    mode_rate[3] = add_five(ranked_other_flag, ranked_global_flag, ranked_near_flag, drl_move[1], drl_move[2]);
   end
 
-  assign lane_mode_valid = ranked_valid;
+  logic rate_clk;
+
+  clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (ranked_valid && advance),
+    .test_enable (test_enable),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    lane_newmv_rate <= newmv_rate;
+    lane_mode_rate <= mode_rate;
+    lane_predictor_valid <= predictor_valid;
+  end
+
   assign lane_mvd_rate = rate_table[RATE_MVD +: 16];
-
-  // Each MV component of a lane has its own copy of ranked_valid to pick the half, so no copy
-  // drives more than about 20 multiplexer bits.
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [1:0] first_half;                  // for the row and the column
-
-    (* keep *) always_ff @(posedge clk) begin
-      if (!rst_n || drop) begin
-        first_half <= 2'b00;
-      end else begin
-        first_half <= {2{issue}};
-      end
-    end
-
-    assign lane_mv[lane].row = first_half[0] ? ranked_mv[lane].row : ranked_mv[lane + 4].row;
-    assign lane_mv[lane].col = first_half[1] ? ranked_mv[lane].col : ranked_mv[lane + 4].col;
-    assign lane_in_list[lane] = (first_half[0] ? 4'(lane) : 4'(lane + 4)) < ranked_count;
-
-    for (genvar base = 0; base < 3; base++) begin : g_base
-      assign lane_row_class[lane][base] = mv_class(lane_mv[lane].row, ranked_mv[base].row);
-      assign lane_col_class[lane][base] = mv_class(lane_mv[lane].col, ranked_mv[base].col);
-    end
-  end
-
-  for (genvar base = 0; base < 3; base++) begin : g_predictor
-    assign lane_predictor_valid[base] = ranked_count > 4'(base);
-  end
-
-  logic cost_valid;
-  logic cost_second;
-
-  assign lane_candidate_load = ranked_valid || (cost_valid && !cost_second);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || drop) begin
-      ranked_valid <= 1'b0;
-      cost_valid <= 1'b0;
-      cost_second <= 1'b0;
-      result_valid <= 1'b0;
-      result_second <= 1'b0;
-    end else begin
-      ranked_valid <= issue;
-      if (ranked_valid) begin
-        cost_valid <= 1'b1;
-        cost_second <= 1'b0;
-      end else if (cost_second) begin
-        cost_valid <= 1'b0;
-        cost_second <= 1'b0;
-      end else begin
-        cost_second <= cost_valid;
-      end
-      result_valid <= cost_valid;
-      result_second <= cost_second;
-    end
-  end
-
-  // LANES AND OUTPUT REGISTER
-
-  assign lane_product_load = cost_valid;
-  assign hold_load = result_valid && !result_second;
-  assign list_load = land;
 
 endmodule
