@@ -4,6 +4,7 @@ module link_out
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,       // the same reset, for out_valid alone
 
   output logic                  out_valid,
   input  logic                  out_ready,
@@ -71,7 +72,7 @@ module link_out
     end
   end
 
-  assign out_valid = valid && rst_n;
+  assign out_valid = valid && port_rst_n;
   assign output_busy = valid;
 
 endmodule

@@ -464,6 +464,7 @@ module mvref
   link_out u_link_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),
