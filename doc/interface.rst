@@ -238,7 +238,7 @@ An entry beyond the stack's count has a zero MV. ``out_data`` holds its value wh
 Throughput and latency
 ----------------------
 
-A descriptor is admitted only when the block can start it in the next cycle and few enough lists of earlier descriptors are waiting that its first list can leave within 24 cycles. After ``out_ready`` has been low, admission resumes once at most ten lists of earlier descriptors are untaken, counting the one on ``out_data``. The first list of a descriptor is presented on the output at most 24 cycles after the descriptor's handshake (counted in rising edges from the handshake edge to the edge that takes the list with ``out_ready`` high). With ``out_ready`` high, descriptors are taken every 14 cycles and lists leave every 2 cycles.
+A descriptor is admitted only when the block can start it in the next cycle and few enough lists of earlier descriptors are waiting that its first list can leave within 24 cycles. With ``out_ready`` low, lists wait inside the block and nothing is dropped, and admission resumes once few enough lists of earlier descriptors wait for the costing lanes that the new descriptor's first list can still leave in time (eight, or nine when one of them is certain to move on in the deciding cycle). The first list of a descriptor is presented on the output at most 24 cycles after the descriptor's handshake (counted in rising edges from the handshake edge to the edge that takes the list with ``out_ready`` high). With ``out_ready`` high, descriptors are taken every 14 cycles and lists leave every 2 cycles.
 
 Registers
 ---------

@@ -298,6 +298,22 @@ RTL freeze
 
 The RTL is frozen at commit 4a6ed57, the RTL of runs r07 and r08. From here on an RTL change needs a reason from a report, a review row or a failing test, and its commit names that reason. Two such reasons are open at the freeze: the size (229,985 cells against the 150,000 that the size check allows) and setup at SS (WNS -0.609 ns after global routing in r08, worst on the lanes' inputs from the sort). Their causes are listed in the run records r07 and r08.
 
+Changes after the freeze, each for a report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - sorted buffer banks and the context window hand on their flops' inverted outputs
+     - size (synthesis of r07)
+   * - context read selects decoded one-hot in ``link_in`` and stepped outwards, spatial groups laid out a cycle ahead in ``scan``, the start and the temporal group registered in each stack
+     - placed setup of r08: ``link_in`` to ``scan`` through the context -313 ps, ``scan`` to the stacks -267 ps, ``tscale`` to the stacks -179 ps
+   * - a register stage for the MV difference classes in the lanes (latency 23) with stalls behind a full output register, shorter issue, clamp and extra-search paths
+     - placed setup of r08: sort to lanes -557 ps, inside the sort -151 ps, extra search -144 ps, ``scan`` to sort -124 ps
+   * - the ready outputs gated by a copy of the reset synchronizer's last stage
+     - placed setup of r08: the core reset to ``in_desc_ready``, ``out_valid`` and ``in_ready``, -172 to -119 ps
+
 Clocks, resets and modes
 ------------------------
 
