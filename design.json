@@ -61,6 +61,7 @@
       "+test=trees",
       "+test=edges",
       "+test=backpressure",
+      "+test=stalls",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=commit",

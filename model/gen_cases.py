@@ -29,6 +29,7 @@ OP_END = 0xFF
 PACE_HIGH = 0
 PACE_RANDOM = 1
 PACE_HOLD = 2
+PACE_SHORT = 3
 
 FIRST_BEAT = 0
 FIRST_ID_READ = 1
@@ -105,6 +106,9 @@ class Case:
 
     def output_pacing(self, mode, value=0):
         self.op(OP_OUTPUT_PACING, mode, value)
+
+    def short_holds(self, permille, longest, seed):
+        self.op(OP_OUTPUT_PACING, PACE_SHORT, seed << 32 | longest << 16 | permille)
 
     def input_pacing(self, percent=None):
         self.op(OP_INPUT_PACING, int(percent is not None), percent or 0)
@@ -564,6 +568,25 @@ def backpressure():
     tile.run(code)
     case.output_pacing(PACE_HIGH)
     case.input_pacing()
+    return case
+
+
+# Holds start in 5 to 38 cycles per thousand and last 1 to 3 cycles, so out_ready is low in
+# about 1% to 7% of the cycles.
+def stalls():
+    rng = random.Random(0x300A)
+    case = Case("stalls")
+    config = random_config(rng, tile_cols=64, tile_col_start=32, frame_cols=96, frame_rows=16)
+    load_config(case, config)
+    tile = Tile(case, rng, config)
+    starts = (5, 10, 21, 38)
+
+    def code(t, y, x):
+        case.short_holds(starts[(t.position - 1) % len(starts)], 3, rng.getrandbits(31) | 1)
+        t.search_superblock(y, x, rng.randint(12, 32))
+
+    tile.run(code)
+    case.output_pacing(PACE_HIGH)
     return case
 
 
@@ -1295,7 +1318,7 @@ def review():
     return case
 
 
-RUNS = {"workload": workload, "trees": trees, "edges": edges, "backpressure": backpressure,
+RUNS = {"workload": workload, "trees": trees, "edges": edges, "backpressure": backpressure, "stalls": stalls,
         "reset_core": reset_core, "reset_apb": reset_apb, "commit": commit, "review": review, "sb64": sb64}
 
 

@@ -135,7 +135,12 @@ module mvref_tb;
   // OUTPUT SIDE
   int           output_percent = 100;
   longint       out_hold_left = 0;
+  int           short_hold_permille = 0;      // chance of a short hold starting in a cycle
+  int           short_hold_longest = 0;
+  bit           short_holds_used = 1'b0;
   int           out_ready_low_edge = -NEVER;
+  int           list_held_edge = -NEVER;      // last edge that found a list in the output register and out_ready low
+  int           out_ready_low_cycles = 0;
   bit           stall_pending = 1'b0;
   logic [383:0] stall_data = '0;
   int           list_pointer = 0;
@@ -157,6 +162,7 @@ module mvref_tb;
   int latency_max = 0;
   int latency_checked = 0;
   int latency_checked_max = 0;
+  int stalled_before_handshake = 0;             // checked descriptors with a list held at the edge before their handshake
 
   // HELPERS
   function automatic logic [31:0] next_random(logic [31:0] state);
@@ -174,6 +180,16 @@ module mvref_tb;
   function automatic bit output_chance(int percent);
     output_state = next_random(output_state);
     return (output_state % 100) < percent;
+  endfunction
+
+  function automatic bit output_chance_permille(int permille);
+    output_state = next_random(output_state);
+    return (output_state % 1000) < permille;
+  endfunction
+
+  function automatic int output_hold_length(int longest);
+    output_state = next_random(output_state);
+    return 1 + int'(output_state % longest);
   endfunction
 
   function automatic logic [127:0] noise();
@@ -279,6 +295,8 @@ module mvref_tb;
       end
 
       // out_ready pacing
+      if (out_hold_left == 0 && short_hold_permille > 0 && output_chance_permille(short_hold_permille))
+        out_hold_left = output_hold_length(short_hold_longest);
       if (out_hold_left > 0) begin
         ready = 1'b0;
         out_hold_left--;
@@ -289,8 +307,12 @@ module mvref_tb;
         ready = output_chance(output_percent);
       end
       out_ready = ready;
-      if (!ready)
+      if (!ready) begin
         out_ready_low_edge = upcoming;
+        out_ready_low_cycles++;
+      end
+      if (out_valid && !ready)
+        list_held_edge = upcoming;
 
       // held list
       if (stall_pending) begin
@@ -346,6 +368,8 @@ module mvref_tb;
         latency_max = latency;
       if (out_ready_low_edge < descriptor_edge[descriptor]) begin
         latency_checked++;
+        if (list_held_edge == descriptor_edge[descriptor] - 1)
+          stalled_before_handshake++;
         if (latency > latency_checked_max)
           latency_checked_max = latency;
         if (latency > LATENCY_LIMIT)
@@ -760,6 +784,7 @@ module mvref_tb;
         end
 
         OP_OUTPUT_PACING: begin
+          short_hold_permille = 0;
           case (argument)
             8'd0: begin
               output_percent = 100;
@@ -772,6 +797,19 @@ module mvref_tb;
             8'd2: begin
               output_percent = 100;
               out_hold_left = longint'(payload[31:0]);
+            end
+
+            // short holds from a stream of the case's own seed
+            8'd3: begin
+              if (payload[15:0] > 16'd1000 || payload[23:16] == 8'd0)
+                fail($sformatf("case error: short holds %0d per mille up to %0d cycles at stim entry %0d",
+                               payload[15:0], payload[23:16], line));
+              output_percent = 100;
+              out_hold_left = 0;
+              short_hold_permille = int'(payload[15:0]);
+              short_hold_longest = int'(payload[23:16]);
+              output_state = next_random(payload[63:32] ^ (seed * 32'h85EB_CA6B) ^ 32'h0BAD_F00D);
+              short_holds_used = 1'b1;
             end
             default: fail($sformatf("case error: output pacing %0d at stim entry %0d", argument, line));
           endcase
@@ -846,12 +884,16 @@ module mvref_tb;
       fail($sformatf("descriptors %0d of %0d, lists %0d of %0d", descriptors_taken, stim_descriptors, list_pointer, list_total));
     if (stim_descriptors > 0 && latency_checked == 0)
       fail("latency never checked: out_ready was low inside every descriptor's window");
+    if (short_holds_used && stalled_before_handshake == 0)
+      fail("no checked descriptor found a list held at the edge before its handshake");
 
     // figures
     cycles_per_list = window_lists > 1 ? real'(window_last_edge - window_first_edge) / real'(window_lists - 1) : 0.0;
     $display("%t  %0d lists received, %0d dropped by rst_n, %0d cycles", $realtime, list_pointer - lists_lost, lists_lost, edge_count);
     $display("%t  latency at most %0d cycles, %0d of %0d descriptors checked with out_ready high (at most %0d)",
              $realtime, latency_max, latency_checked, descriptors_taken, latency_checked_max);
+    $display("%t  out_ready low in %0d cycles, a list held at the edge before the handshake of %0d checked descriptors",
+             $realtime, out_ready_low_cycles, stalled_before_handshake);
     $display("%t  %0.3f cycles per list over %0d lists", $realtime, cycles_per_list, window_lists);
     if (test_name == "workload" || test_name == "sb64") begin
       if (window_lists < 2)
