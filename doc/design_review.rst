@@ -178,7 +178,7 @@ Found in implementation
      - serious
      - With one more costing stage (latency 23), an ``out_ready`` low only in the cycle before a descriptor's handshake would drop the list landing in cycle 0 with up to three in flight, and that descriptor's first list could take about 29 cycles.
      - The stage is in, for the r08 placed paths from the sort to the lanes (-557 ps). A list that meets a full output register now waits at the end of the lanes, and the lanes and the issue stall with it, so nothing is dropped or issued twice. Admission allows eight waiting lists, or nine when one of them is certain to issue in the deciding cycle (the plan's Timeline section).
-     - ``backpressure``, ``workload`` (latency at most 23, 2.000 cycles per list). The bench does not tell this admission limit from a plain limit of nine: random stalls of 1% to 7% with short holds gave latencies of 25 and 26 with the plain limit, but those cases are not in the bench yet.
+     - ``stalls`` (short holds of ``out_ready``, latency at most 24), ``backpressure``, ``workload`` (latency at most 23, 2.000 cycles per list). A plain limit of nine waiting lists fails ``stalls`` with a latency of 26 and passes every other run.
    * - M4
      - serious
      - At 285,000 placed cells, detailed routing with 10 threads needs more than the machine's 47 GB.

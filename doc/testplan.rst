@@ -35,7 +35,7 @@ The projection tests were seen to fail on a copy of the model that rounds half u
 Runs
 ----
 
-Every run checks each list bit for bit, the latency of every descriptor whose lists were not held up by ``out_ready`` (at most 24 cycles), the descriptor spacing of 14 cycles and that no list is lost, added or reordered. It presents every beat against the ready of its kind. Every wait for a commit polls ``STATUS`` back to back, and each read that shows the commit pending must also show ``STATUS[2]`` and ``STATUS[3]`` as the model gives them. ``STATUS[3]`` is low in the first commit of every run, so it must not rise before ``STATUS[0]`` falls. The column "shown by" names what the run adds to that.
+Every run checks each list bit for bit, the latency of every descriptor that sees ``out_ready`` high from its handshake on (at most 24 cycles), the descriptor spacing of 14 cycles and that no list is lost, added or reordered. It presents every beat against the ready of its kind. Every wait for a commit polls ``STATUS`` back to back, and each read that shows the commit pending must also show ``STATUS[2]`` and ``STATUS[3]`` as the model gives them. ``STATUS[3]`` is low in the first commit of every run, so it must not rise before ``STATUS[0]`` falls. The column "shown by" names what the run adds to that.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,10 @@ Every run checks each list bit for bit, the latency of every descriptor whose li
      - Decode-order traffic over 3x2 superblocks (91 descriptors). From the second superblock on, ``out_ready`` alternates between holds of 150 to 600 cycles and random 10% to 70%, input bubbles are 40% or 75%, and one 200-cycle idle lets the block drain completely.
      - 
      - ``out_data`` held while ``out_ready`` is low, no list lost or reordered
+   * - ``stalls``
+     - The partition search of ``workload`` on a 64-column tile of two superblock rows in another frame (406 descriptors), without input bubbles. ``out_ready`` falls for holds of 1 to 3 cycles. A hold starts in a cycle with a chance of 5, 10, 21 or 38 in a thousand, taken in turn by superblock, which gives about 1%, 2%, 4% and 7% of the cycles low (221 of the run's 7,505 cycles, start-up and drain included). Each superblock reseeds the bench's random stream from the case, so the holds repeat exactly on the same RTL.
+     - M3
+     - the latency of 259 descriptors, 7 of them with a list held in the output register in the cycle before the handshake (at least one is required), which take exactly 24 cycles
    * - ``reset_core``
      - ``rst_n`` alone three times in mid-traffic (167 descriptors). First with two descriptors in flight behind a held ``out_ready`` and the third commit pending, which completes after release. Then with clean registers, so the APB side commits again by itself. Then after a held register was written without a commit. Each reset is followed by a load in the first cycle ``in_ready`` can rise and by APB reads, and the tile restarts from its first superblock with 128 loads and a swap.
      - R7, R11, I5.6
@@ -81,6 +85,13 @@ Every run checks each list bit for bit, the latency of every descriptor whose li
      - Four rows of eight superblocks, each coded as one 64x64 block with its write-back and 16 loads (32 descriptors).
      - R2
      - ``FIGURE cycles_per_list_sb64``, reported and not judged
+
+A copy of ``rtl/sort.sv`` that admits a descriptor with up to nine waiting lists, whatever the issue and the stall in the deciding cycle, passes the other nine runs and fails ``stalls`` with a latency of 26 cycles (descriptor 94). The real rule reaches 24 only in ``stalls``, so the largest latency over all runs (``bench_max_latency_cycles``) is 24, the specification's limit.
+
+The two terms of the nine-list case are not told apart one at a time:
+
+- Without the stall term, every run passes unchanged. No run reaches nine waiting lists with no issue in the cycle before and a stall in the deciding cycle. We expect that state to be unreachable, because with issues two cycles apart a list reaches the end of the lanes in the cycle after the next issue, but this is not proven.
+- Without the issue term, 244 of the 253 checked descriptors of ``stalls`` take 24 cycles instead of 23, and ``backpressure``, ``reset_core``, ``reset_apb`` and ``commit`` reach 24 as well, but no latency exceeds 24. That copy fails ``stalls`` only because no checked descriptor then finds a list held before its handshake.
 
 Directed cases
 --------------
