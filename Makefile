@@ -34,9 +34,15 @@ SIGNOFF_CORES := 14
 VIEW_LIMIT := 10
 PYTHON_EXE ?= python3
 
-.PHONY: floorplan-final clock-report vt-share reset-x scan-flush views-check abutment own-checks signoff
+.PHONY: timing-families floorplan-final clock-report vt-share reset-x scan-flush views-check abutment own-checks signoff
 floorplan-final:
 	python3 scripts/check_floorplan.py --stage final --odb $(MVREF_BUILD)/6_final.odb | tee $(MVREF_BUILD)/reports/floorplan_final.txt
+
+# Failing setup endpoints of a placed database, grouped by unit (not part of the sign-off).
+timing-families:
+	FAILING_ODB=$(or $(FAILING_ODB),$(MVREF_BUILD)/3_3_dpl.odb) FAILING_REPORT=$(MVREF_BUILD)/reports/failing_endpoints.txt \
+	  $(OPENROAD) flow/failing_endpoints.tcl > $(LOGS)/failing_endpoints.log 2>&1
+	python3 scripts/timing_families.py $(MVREF_BUILD)/reports/failing_endpoints.txt | tee $(MVREF_BUILD)/reports/timing_families.txt
 
 clock-report:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \

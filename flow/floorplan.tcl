@@ -85,12 +85,15 @@ foreach column [list $west $east] x [list $west_x $east_x] orient {MY R0} {
 # HALOS AND CHANNEL MOUTHS
 # The halo leaves room for the hold buffers at the SRAM pins. Tapcell cuts the rows along it,
 # and a hard blockage keeps global placement out of it too.
+# The blockage is clipped to the core: the GDS carries it, and past the die edge it would reach
+# into the neighboring copy (r10 abutment check).
 set halo [dbu $::env(MACRO_HALO)]
+set core [$block getCoreArea]
 foreach inst [sram_instances] {
   odb::dbBox_create $inst $halo $halo $halo $halo
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
 
 set channel_left [expr {[[[lindex $west 0] getBBox] xMax] + $halo}]

@@ -317,11 +317,17 @@ def main():
         halo = m["halo"]
         ring = (box[0] - halo_need, box[1] - halo_need, box[2] + halo_need, box[3] + halo_need)
         kept = [r for r in rows if overlaps(r, ring)]
-        blocked = any(b[0] <= ring[0] and b[1] <= ring[1] and b[2] >= ring[2] and b[3] >= ring[3]
+        inside = (max(ring[0], core[0]), max(ring[1], core[1]), min(ring[2], core[2]), min(ring[3], core[3]))
+        blocked = any(b[0] <= inside[0] and b[1] <= inside[1] and b[2] >= inside[2] and b[3] >= inside[3]
                       for b in hard_blockages)
         report.check(f"{m['name']} halo", halo is not None and min(halo) >= halo_need and not kept and blocked,
                      f"halo {[um(v) for v in halo] if halo else 'missing'}, {len(kept)} rows inside "
                      f"{um(halo_need):.1f} um, placement blockage {'present' if blocked else 'missing'}")
+    # The GDS carries the blockages, so one past the core would reach into an abutted copy.
+    outside = [b for b in hard_blockages + soft_blockages
+               if b[0] < core[0] or b[1] < core[1] or b[2] > core[2] or b[3] > core[3]]
+    report.check("blockages inside the core", not outside,
+                 f"{len(outside)} blockages reach past the core {[tuple(round(um(v), 3) for v in b) for b in outside[:3]]}")
     west_edge = max((m["box"][2] for m in srams if "tfield" in m["name"]), default=core[0])
     east_edge = min((m["box"][0] for m in srams if "above" in m["name"]), default=core[2])
     mouths = [b for b in soft_blockages if b[0] >= west_edge and b[2] <= east_edge and b[1] >= band_low - units]
