@@ -113,7 +113,11 @@ estimate_parasitics -placement
 report_clock_skew > $reports/4_1_clock_skew.txt
 
 # REPAIR
+# The gate clones join the scan enable's leaf nets, which repair takes for constants while the
+# case analysis holds them (1,430 SE pins over the slew limit in r10). The case is lifted for it.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations $::env(REPAIR_ITERATIONS) \
