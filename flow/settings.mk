@@ -19,7 +19,10 @@ export LINK_PIN_PITCH = 0.144
 export WEST_PIN_PITCH = 0.192
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# Near the core's utilization, so that the cells use the whole core. At 0.60 global placement left
+# strips 20 to 30 um wide along the edges almost empty and packed the middle to 55-70%, where most
+# of the M2 and M3 routing violations of r10 are.
+export PLACE_DENSITY = 0.55
 
 # CLOCK TREE
 # A BUFx24 root loads the clk port's driver with 17 fF. The tree alone on the r08 placement
