@@ -291,6 +291,8 @@ The first synthesis of the full RTL (run record r01, commit 5a80c08) gave 236,99
 
 The timing rework changed the count. The synthesis of run r07 (RTL 4a6ed57) gave 229,985 cells and 32,622 um2: the projection grew to 61,200 cells for its carry-save stages, the stacks fell to 47,300, the context stays at 43,700, and the sort with its buffer, extra search and distinct lists fell to 38,600. With the scan flops and 12% for placement growth, the outline at 52% utilization and four times taller than wide is 138.7 x 548.1 um instead of the planned 80 x 320 um.
 
+The rework of the placed paths after the freeze changed it again. The synthesis of run r11 (RTL f968a09) gives 214,530 cells (197,390 without buffers and ties) and 31,897 um2: the projection 59,400, the stacks 43,800, the sort with its buffer and extra search 37,000, the context 30,100 (flat AND-OR read multiplexers) and the lanes 17,400. The outline becomes 137.3 x 542.7 um.
+
 After the freeze, the first size cuts (the sorted buffer's banks and the context's active window hand on their flops' inverted outputs) brought the synthesis of run r09 (commit ff06aac) to 222,656 cells and 32,289 um2, 31.6% SLVT. The context fell to 41,400 cells and the sorted buffer to 5,000.
 
 RTL freeze

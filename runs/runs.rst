@@ -106,3 +106,23 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - -
      - 222,656 cells, 32,289 um2 with the SRAMs, 31.6% SLVT
      - none (synthesis only, figures in doc/plan.rst, Size)
+   * - r10
+     - r08's global route (RTL 4a6ed57); branch r10-route, 5c08347 and 23867d7
+     - GDS after one detailed routing iteration; whole sign-off
+     - -0.600 (sign-off, SS, extracted)
+     - -1,576
+     - -0.015 at FF, 83 endpoints (sign-off)
+     - 0
+     - 92,693 router markers; 19 rules fail in the sign-off deck (165 of 825 windows), LVS 5,358 shorts
+     - 38,355, 51.5% utilization, die 138.7 x 548.1 um
+     - ``r10_first_pass_gds.rst``
+   * - r11
+     - f968a09 (RTL), flow of 8d70a72
+     - detailed placement; clock tree stopped in setup repair
+     - +0.0008 placed (ideal clocks); -0.045 after the tree, repair stopped
+     - 0 placed
+     - not reached
+     - -
+     - -
+     - 214,530 cells synthesized; 35,085 placed, 48% utilization, die 137.3 x 542.7 um
+     - ``r11_placement.rst``
