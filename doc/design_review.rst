@@ -184,3 +184,18 @@ Found in implementation
      - At 285,000 placed cells, detailed routing with 10 threads needs more than the machine's 47 GB.
      - None yet; the size must come down (see Size in the plan).
      - run r05
+   * - M5
+     - serious
+     - The SRAM halo blockages reach 0.9 um past the east and west die edges, and the GDS carries them (layer 31/0), so an abutted copy would overlap them.
+     - The floorplan clips them to the core.
+     - runs r10 (``make abutment`` fails on them), ``scripts/check_floorplan.py`` (blockages inside the core), not yet on a new GDS
+   * - M6
+     - serious
+     - The gate clones of the tree stage join the scan enable's nets after placement repair, and the tree stage's repair takes those nets for constants under the case analysis, so 1,430 SE pins are over the slew limit (5.1 ns at worst).
+     - The tree stage repairs with the scan enable's case lifted.
+     - run r10 (sign-off, electrical); not yet on a routed database
+   * - M7
+     - minor
+     - Global placement at a target density of 0.60 on a core at 48% to 51% leaves strips 20 to 30 um wide along the edges almost empty and packs the middle to 55-70%, where most routing violations are.
+     - Target density 0.55.
+     - run r10 (density by tile of the final database); the placement of the current flow passes the floorplan check with a worst band density of 52%
