@@ -60,7 +60,7 @@ export DROUTE_THREADS = 8
 # The first full pass ends routing early and skips the antenna rounds and the ECO's repairs, so
 # that it shows every class of layout fault, not a clean route. With a limit of 1 the router ran
 # iteration 0 and went on into iteration 1 (r08).
-export DROUTE_END_ITER = 1
+export DROUTE_END_ITER = 0
 # Each round of antenna repair after detailed routing routes the whole design again.
 export ANTENNA_ROUNDS = 0
 

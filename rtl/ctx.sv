@@ -50,11 +50,9 @@ module ctx
   cell_t superblock [8][8];         // [row][column] of the current superblock
   cell_t left_window [8][3];        // [row][column + 3]
   cell_t above_window [3][8];       // [row select][column], row select 0 is row -1
-  cell_t above_window_n [3][8];     // inverted
   cell_t corner;                    // (-1, -1)
   cell_t fetched_corner;            // row -1, column 7 of the window fetched before the prefetch buffer's
   cell_t top_right;                 // (-1, 8)
-  cell_t top_right_n;               // inverted
   cell_t prefetch [3][8];
   cell_t prefetch_top_right;
   cell_t write_buffer [3][8];       // rows 7, 6, 5 of the last superblock
@@ -162,28 +160,15 @@ module ctx
     .gated_clk   (activate_clock)
   );
 
-  // The kit's flops have only an inverted output. The active window is held inverted, so that it
-  // takes the prefetch flops' output as it is and its own flop output drives the read
-  // multiplexers, without an inverter on either side.
   always_ff @(posedge activate_clock) begin
     for (int select = 0; select < 3; select++) begin
       for (int column = 0; column < 8; column++) begin
-        above_window_n[select][column] <= ~prefetch[select][column];
+        above_window[select][column] <= prefetch[select][column];
       end
     end
-    top_right_n <= ~prefetch_top_right;
+    top_right <= prefetch_top_right;
     corner <= fetched_corner;
   end
-
-  always_comb begin
-    for (int select = 0; select < 3; select++) begin
-      for (int column = 0; column < 8; column++) begin
-        above_window[select][column] = ~above_window_n[select][column];
-      end
-    end
-  end
-
-  assign top_right = ~top_right_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -205,7 +205,6 @@ module sort
   assign copy = (stack_done || copy_wait) && !bank_valid[copy_bank];
 
   logic [1:0][BANK_BITS-1:0] bank;
-  logic [1:0][BANK_BITS-1:0] bank_n;
 
   for (genvar index = 0; index < 2; index++) begin : g_bank
     sort_bank #(
@@ -215,10 +214,8 @@ module sort
       .test_enable (test_enable),
       .load        (copy && copy_bank == 1'(index)),
       .data_in     ({incoming, pending}),
-      .data_out_n  (bank_n[index])
+      .data_out    (bank[index])
     );
-
-    assign bank[index] = ~bank_n[index];
   end
 
   // LIST SEQUENCE

@@ -6,7 +6,7 @@ module sort_bank #(
   input  logic             test_enable,
   input  logic             load,
   input  logic [WIDTH-1:0] data_in,
-  output logic [WIDTH-1:0] data_out_n        // inverted
+  output logic [WIDTH-1:0] data_out
 );
 
   logic gated_clk;
@@ -18,14 +18,8 @@ module sort_bank #(
     .gated_clk   (gated_clk)
   );
 
-  logic [WIDTH-1:0] data;
-
-  // The kit's flops have only an inverted output. The bank hands that output on as it is and the
-  // reader's multiplexer takes the inversion, which saves an inverter on every bit.
   always_ff @(posedge gated_clk) begin
-    data <= data_in;
+    data_out <= data_in;
   end
-
-  assign data_out_n = ~data;
 
 endmodule
