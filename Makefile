@@ -34,7 +34,10 @@ SIGNOFF_CORES := 14
 VIEW_LIMIT := 10
 PYTHON_EXE ?= python3
 
-.PHONY: clock-report vt-share reset-x scan-flush views-check abutment own-checks signoff
+.PHONY: floorplan-final clock-report vt-share reset-x scan-flush views-check abutment own-checks signoff
+floorplan-final:
+	python3 scripts/check_floorplan.py --stage final --odb $(MVREF_BUILD)/6_final.odb | tee $(MVREF_BUILD)/reports/floorplan_final.txt
+
 clock-report:
 	CLOCK_ODB=$(or $(CLOCK_ODB),$(MVREF_BUILD)/6_final.odb) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
@@ -62,7 +65,7 @@ abutment:
 	  --work $(MVREF_BUILD)/reports/abutment | tee $(MVREF_BUILD)/reports/abutment.txt
 
 # Every check runs, and the target fails at the end if any of them failed.
-OWN_CHECKS := clock-report vt-share reset-x scan-flush views-check abutment
+OWN_CHECKS := floorplan-final clock-report vt-share reset-x scan-flush views-check abutment
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \

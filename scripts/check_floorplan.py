@@ -163,6 +163,9 @@ def main():
     parser.add_argument("--odb", default=os.path.join(ROOT, "build/mvref/3_2_gpl.odb"))
     parser.add_argument("--settings", nargs="+",
                         default=[os.path.join(ROOT, "flow/config.mk"), os.path.join(ROOT, "flow/settings.mk")])
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="placed: the scan netlist after global placement, sized to grow by PLACEMENT_GROWTH; "
+                             "final: the routed design, held to CORE_UTILIZATION itself")
     parser.add_argument("--band-max", type=float, default=80.0,
                         help="highest cell density of any horizontal band, in percent of its rows")
     args = parser.parse_args()
@@ -205,13 +208,24 @@ def main():
         return um(box[2] - box[0]) * um(box[3] - box[1])
 
     # UTILIZATION AND OUTLINE
-    cell_area = sum(area(box) for _, _, _, box in cells)
+    # The core is sized so that the scan netlist, grown by timing repair and the clock tree, lands on
+    # the target. A placed database is therefore held to the target less that growth, and only the
+    # routed one to the target itself. Filler and decap cells occupy no logic area.
+    logic_cells = [c for c in cells if not re.match(r"(FILLER|DECAP)", c[1])]
+    cell_area = sum(area(box) for _, _, _, box in logic_cells)
     macro_area = sum(area(m["box"]) for m in macros)
     utilization = 100.0 * (cell_area + macro_area) / area(core)
     target = float(setting("CORE_UTILIZATION"))
-    report.check("utilization", abs(utilization - target) <= 3.0,
+    growth = float(setting("PLACEMENT_GROWTH"))
+    if args.stage == "placed":
+        expected = target / (1 + growth / 100.0)
+        basis = f"{target:.0f}% less {growth:.0f}% growth"
+    else:
+        expected = target
+        basis = "when routed"
+    report.check("utilization", abs(utilization - expected) <= 3.0,
                  f"{utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
-                 f"target {target:.0f} +/- 3")
+                 f"expected {expected:.1f} +/- 3 ({basis})")
     aspect = (die[3] - die[1]) / (die[2] - die[0])
     report.check("aspect ratio", 3.5 <= aspect <= 4.5,
                  f"height/width {aspect:.2f} ({um(die[2] - die[0]):.2f} x {um(die[3] - die[1]):.2f} um), allowed 3.5 to 4.5")
@@ -329,7 +343,7 @@ def main():
     for top, bottom in zip(edges, edges[1:]):
         row_area = sum(um(r[2] - r[0]) * um(min(r[3], top) - max(r[1], bottom))
                        for r in rows if min(r[3], top) > max(r[1], bottom))
-        used = sum(area(cbox) for _, _, _, cbox in cells if bottom <= (cbox[1] + cbox[3]) / 2 < top)
+        used = sum(area(cbox) for _, _, _, cbox in logic_cells if bottom <= (cbox[1] + cbox[3]) / 2 < top)
         density = 100.0 * used / row_area if row_area else 0.0
         worst = max(worst, density)
         lines.append(f"{um(bottom):.0f}-{um(top):.0f} um {density:.0f}%")
