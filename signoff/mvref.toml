@@ -36,6 +36,16 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "no reset or clock needs a bypass in shift, so the test mode has no load"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers sit at word addresses, and no writable field reaches above bit 24"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register field reaches above bit 24, and the ID value has zeros in these four bits"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
