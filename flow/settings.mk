@@ -61,9 +61,9 @@ export ANTENNA_MARGIN = 10
 # keep fewer workers' data at once.
 export DROUTE_THREADS = 8
 # The first full pass ends routing early and skips the antenna rounds and the ECO's repairs, so
-# that it shows every class of layout fault, not a clean route. With a limit of 1 the router ran
-# iteration 0 and went on into iteration 1 (r08).
-export DROUTE_END_ITER = 1
+# that it shows every class of layout fault, not a clean route. The router counts the limit as
+# the last iteration it runs: 1 went on into iteration 1 (r08), 0 stopped after iteration 0 (r10).
+export DROUTE_END_ITER = 0
 # Each round of antenna repair after detailed routing routes the whole design again.
 export ANTENNA_ROUNDS = 0
 
