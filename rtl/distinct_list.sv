@@ -14,25 +14,6 @@ module distinct_list
   output logic [1:0]      list_count
 );
 
-  typedef logic [$bits(mv_t) / 2 - 1:0] component_t;
-
-  // An incoming MV is compared before it is negated. A negated one matches when its sum with
-  // the other MV is zero, which is checked bit by bit without a carry chain: the sum of a and b
-  // is zero exactly when bit 0 of a ^ b is clear and every higher bit of a ^ b equals the OR of
-  // a and b one bit below.
-  function automatic logic sum_zero(input component_t first, input component_t second);
-    component_t carry_in;
-    carry_in = {(first[$bits(component_t)-2:0] | second[$bits(component_t)-2:0]), 1'b0};
-    return ((first ^ second) ^ carry_in) == '0;
-  endfunction
-
-  function automatic logic same(input mv_t value, input logic negate, input mv_t other);
-    if (negate) begin
-      return sum_zero(value.row, other.row) && sum_zero(value.col, other.col);
-    end
-    return value == other;
-  endfunction
-
   function automatic mv_t oriented(input mv_t value, input logic negate);
     mv_t result;
     result.row = negate ? -value.row : value.row;
@@ -51,12 +32,12 @@ module distinct_list
     for (int value = 0; value < 2; value++) begin
       listed[value] = 1'b0;
       for (int index = 0; index < 3; index++) begin
-        if (2'(index) < list_count && same(in_mv[value], in_negate[value], list_mv[index])) begin
+        if (2'(index) < list_count && same_oriented(in_mv[value], in_negate[value], list_mv[index])) begin
           listed[value] = 1'b1;
         end
       end
     end
-    pair_same = same(in_mv[1], in_negate[1] ^ in_negate[0], in_mv[0]);
+    pair_same = same_oriented(in_mv[1], in_negate[1] ^ in_negate[0], in_mv[0]);
     first_new = in_valid[0] && !listed[0];
     second_new = in_valid[1] && !listed[1] && !(in_valid[0] && pair_same);
     first_place = 3'd0;

@@ -56,6 +56,23 @@ package mvref_pkg;
   localparam int RATE_DRL    = 28;
   localparam int RATE_MVD    = 34;
 
+  // An MV equals the negation of another when their sum is zero, which is checked bit by bit
+  // without a carry chain: bit 0 of a ^ b is clear and every higher bit of a ^ b equals the
+  // OR of a and b one bit below.
+  function automatic logic sum_zero(input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] carry_in;
+    carry_in = {(first[14:0] | second[14:0]), 1'b0};
+    return ((first ^ second) ^ carry_in) == '0;
+  endfunction
+
+  // value, negated when negate is set, equals other
+  function automatic logic same_oriented(input mv_t value, input logic negate, input mv_t other);
+    if (negate) begin
+      return sum_zero(value.row, other.row) && sum_zero(value.col, other.col);
+    end
+    return value == other;
+  endfunction
+
   // First reference of a record, 0 for intra.
   function automatic logic [2:0] first_ref(input logic [4:0] code);
     logic [2:0] reference;

@@ -519,22 +519,6 @@ module sort
     return result;
   endfunction
 
-  // An MV equals the negation of another when their sum is zero, which is checked bit by bit
-  // without a carry chain: bit 0 of a ^ b is clear and every higher bit of a ^ b equals the
-  // OR of a and b one bit below.
-  function automatic logic sum_zero(input component_t first, input component_t second);
-    logic [COMPONENT_BITS-1:0] carry_in;
-    carry_in = {(first[COMPONENT_BITS-2:0] | second[COMPONENT_BITS-2:0]), 1'b0};
-    return ((first ^ second) ^ carry_in) == '0;
-  endfunction
-
-  function automatic logic same_oriented(input mv_t value, input logic negate, input mv_t other);
-    if (negate) begin
-      return sum_zero(value.row, other.row) && sum_zero(value.col, other.col);
-    end
-    return value == other;
-  endfunction
-
   // Thermometer of the count of set bits: at_least[p] is set when p or more of the seven bits
   // are. Bits 0 to 3 and bits 4 to 6 are counted apart and merged, which keeps the rank to a
   // few gates where a binary count needs a chain of adders.

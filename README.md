@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. This README describes the RTL of commit f968a09 (unchanged since) and the flow of commit ea22b27. Each figure names its run, and `runs/runs.rst` gives each run's commit.
+The design is **not signed off**. This README describes the RTL of commit f968a09 (since then only the MV match functions that the sort and the distinct lists shared moved into the package, with the bench, coverage and mutant results unchanged) and the flow of commit ea22b27. Each figure names its run, and `runs/runs.rst` gives each run's commit.
 
 The first full pass reached GDS. Run r10 took r08's global-routed database (RTL of the freeze, commit 4a6ed57) through one detailed routing iteration, fill and GDS, and started the whole `signoff run --record` on it in both modes (`runs/r10_first_pass_gds.rst`). Routing stopped after its first iteration on purpose, so that the layout shows every class of fault at once. The sign-off run had not ended after 3 h 40 min, when this work had to land: 20 checks reported (lock, design, bench, coverage, mutants, gate-level simulation, equivalence, RTL against the netlist, crossings, power, parasitics, corners, grid and antenna pass, the last with no antenna rules in the kit; size, structure, DRC, LVS, slack and electrical fail), while the shift mode's constraint audit was still running and placement, macros, routing, IR drop, clocks, levels, goals, faults and the record had not reported. So no whole run has ended yet, and `runs/signoff.csv` is not recorded.
 
