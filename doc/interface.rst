@@ -238,7 +238,43 @@ An entry beyond the stack's count has a zero MV. ``out_data`` holds its value wh
 Throughput and latency
 ----------------------
 
-A descriptor is admitted only when the block can start it in the next cycle and few enough lists of earlier descriptors are waiting that its first list can leave within 24 cycles. With ``out_ready`` low, lists wait inside the block and nothing is dropped, and admission resumes once few enough lists of earlier descriptors wait for the costing lanes that the new descriptor's first list can still leave in time (eight, or nine when one of them is certain to move on in the deciding cycle). The first list of a descriptor is presented on the output at most 24 cycles after the descriptor's handshake (counted in rising edges from the handshake edge to the edge that takes the list with ``out_ready`` high). With ``out_ready`` high, descriptors are taken every 14 cycles and lists leave every 2 cycles.
+The first list of a descriptor is presented on the output at most 24 cycles after the descriptor's handshake (counted in rising edges from the handshake edge to the edge that takes the list with ``out_ready`` high). With ``out_ready`` high, descriptors are taken every 14 cycles and lists leave every 2 cycles. With ``out_ready`` low, lists wait inside the block and nothing is dropped, and admission stops once the waiting lists would make a new descriptor's first list late.
+
+Admission
+^^^^^^^^^
+
+``in_desc_ready`` is a register, so admission in cycle 0 is decided in cycle -1. It is high in cycle 0, and a descriptor presented then is taken at the end of cycle 0, exactly when every term below holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - condition
+   * - spacing
+     - the last descriptor was taken at the end of cycle -14 or earlier
+   * - ordering
+     - no write-back, swap or superblock start was taken in cycles -3 to -1, and every one taken earlier has taken effect by cycle -2
+   * - configuration
+     - the core holds a configuration, and no commit waits for its copy in cycle -1
+   * - above window
+     - the above window of the current superblock is loaded
+   * - backlog
+     - at most eight lists are waiting at the start of cycle -1, or nine when cycle -1 is a lane cycle and the lane cycle before it issued no list
+
+Loads and reserved beats never hold admission back. The backlog term is seen at the ports as follows:
+
+- A cycle is a stall when a list is at the end of the lanes and ``out_valid`` is high, whether or not ``out_ready`` takes the list in the register. Every stage of the lanes holds in a stall and no list is issued. Every other cycle is a lane cycle.
+- A descriptor's seven lists are issued in order, from its own cycle 17 on (cycle 0 being that of its handshake). A list is issued in the first lane cycle in which all earlier lists have been issued and the previous lane cycle issued none.
+- A list issued in cycle c reaches the end of the lanes after the next four lane cycles. It is written into the output register at the end of the lane cycle after that, so ``out_valid`` rises five lane cycles after the issue.
+- The lists waiting at the start of cycle -1 are seven for every descriptor taken before it, less those issued up to the end of cycle -2.
+
+Write-backs, loads, swaps and superblock starts take effect in the order they are taken, at most one a cycle and two cycles after the handshake at the earliest. A write-back or superblock start waits while a descriptor reads the context (its cycles 1 to 3). A load waits while the motion field is read (at most a descriptor's cycles 1 to 6), and so does a swap when temporal MVs are used. A superblock start also waits until the records of the superblock before it are written to the above store.
+
+Three terms are not fixed to the cycle by the ports alone:
+
+- A commit request crosses from ``pclk`` through a two-stage synchronizer, so the core sees it two or three ``clk`` cycles after the ``pclk`` edge that ends the ``COMMIT`` write. The copy is made in the first cycle in which the core sees the request and every list of earlier descriptors has been written into the output register, and admission can resume in the second cycle after the copy.
+- After ``rst_n``, the configuration comes with the next commit, either software's or the one the APB side starts by itself (section Resets).
+- The above window is loaded when the superblock start takes effect if it was prefetched, and some cycles later otherwise (section Ordering).
 
 Registers
 ---------
@@ -312,7 +348,7 @@ Held registers are not reset. Software must write all of them before the first c
 Commit
 ------
 
-Software writes the held registers and then ``COMMIT``. While a commit is pending (``STATUS[0]``), the core admits no descriptor, lets every admitted descriptor finish, copies all held registers in one cycle and acknowledges. Every list is costed with exactly one configuration. Write-backs, loads and swaps are still taken during a commit.
+Software writes the held registers and then ``COMMIT``. Once the core sees the request, it admits no descriptor, lets every admitted descriptor finish, copies all held registers in one cycle and acknowledges (section Admission gives the cycles). ``STATUS[0]`` stays high until the acknowledgement has crossed back to ``pclk``, so descriptors can be admitted again while it still reads 1. Every list is costed with exactly one configuration. Write-backs, loads and swaps are still taken during a commit.
 
 .. list-table::
    :header-rows: 1
