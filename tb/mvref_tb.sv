@@ -329,6 +329,217 @@ module mvref_tb;
     end
   end
 
+  // ADMISSION MODEL
+  // Predicts in_desc_ready for the next cycle from the port activity. A term that the ports do
+  // not settle (a commit crossing from pclk, the above window after a superblock start, a beat
+  // that may still be queued) leaves the prediction open, and then either value passes.
+  typedef enum logic [1:0] {ADMIT_LOW, ADMIT_HIGH, ADMIT_OPEN} admit_t;
+
+  localparam int LIST_READY_CYCLE = 17;      // a descriptor's first list can issue in its cycle 17
+  localparam int LANE_STAGES = 4;            // lane cycles from issue to the end of the lanes
+  localparam int BACKLOG_LIMIT = 8;
+  localparam int EFFECT_DELAY = 2;
+  localparam int CONTEXT_READ_LAST = 3;
+  localparam int FIELD_READ_LAST = 6;
+  localparam int COMMIT_SETTLE = 12;         // access phase of the COMMIT write to a possible rise
+  localparam int COPY_SETTLE = 3;            // last list written to a possible rise
+
+  localparam logic [3:0] KIND_DESCRIPTOR = 4'd1;
+  localparam logic [3:0] KIND_WRITEBACK = 4'd2;
+  localparam logic [3:0] KIND_LOAD = 4'd3;
+  localparam logic [3:0] KIND_SWAP = 4'd4;
+  localparam logic [3:0] KIND_SB_START = 4'd5;
+
+  int         admit_descriptors = 0;         // since rst_n
+  int         admit_last_descriptor = -NEVER;
+  int         lists_issued = 0;
+  int         lists_written = 0;
+  int         last_write_edge = -NEVER;
+  int         write_expected_edge = -NEVER;  // out_valid must rise at this edge
+  bit         issued_last = 1'b0;            // in the last lane cycle
+  int         list_ready_edge [$];           // one entry per list not yet issued
+  int         lane_age [$];                  // lane cycles since issue, oldest list first
+  int         early_edge [$];                // queued beats, taking effect as early as they can
+  logic [3:0] early_kind [$];
+  int         late_edge [$];                 // and as late as they can
+  logic [3:0] late_kind [$];
+  bit         config_known = 1'b0;
+  bit         commit_watch = 1'b0;
+  int         commit_access_edge = -NEVER;
+  bit         out_valid_before = 1'b0;
+  admit_t     admit_expected = ADMIT_OPEN;
+  string      admit_reason = "";
+  int         admit_exact_cycles = 0;
+  int         admit_open_cycles = 0;
+
+  function automatic void admission_reset();
+    admit_descriptors = 0;
+    admit_last_descriptor = -NEVER;
+    lists_issued = 0;
+    lists_written = 0;
+    last_write_edge = -NEVER;
+    write_expected_edge = -NEVER;
+    issued_last = 1'b0;
+    list_ready_edge.delete();
+    lane_age.delete();
+    early_edge.delete();
+    early_kind.delete();
+    late_edge.delete();
+    late_kind.delete();
+    config_known = 1'b0;
+    out_valid_before = 1'b0;
+    admit_expected = ADMIT_OPEN;
+  endfunction
+
+  // Cycles in which the head beat cannot take effect. The late bound holds a superblock start
+  // until in_desc_ready is high, because it also waits for the above store.
+  function automatic bit queue_blocked(logic [3:0] kind, int cycle, bit latest);
+    int age;
+    age = cycle - admit_last_descriptor;
+    if (kind == KIND_WRITEBACK || kind == KIND_SB_START)
+      return (age >= 1 && age <= CONTEXT_READ_LAST) || (latest && kind == KIND_SB_START);
+    return latest && age >= 1 && age <= FIELD_READ_LAST;
+  endfunction
+
+  function automatic bit ordered_kind(logic [3:0] kind);
+    return kind == KIND_WRITEBACK || kind == KIND_SWAP || kind == KIND_SB_START;
+  endfunction
+
+  always @(negedge clk) begin : admission
+    int     cycle;
+    bit     descriptor_taken;
+    bit     other_taken;
+    logic [3:0] kind;
+    bit     at_end;
+    bit     stall;
+    int     waiting;
+    bit     spacing_ok;
+    bit     backlog_ok;
+    bit     recent_ordered;
+    bit     early_ordered;
+    bit     late_ordered;
+    int     last_ordered;
+
+    #(2 * TINY_NS);
+    if (monitors_on && !failed) begin
+      cycle = edge_count + 1;
+
+      if (!rst_n) begin
+        admission_reset();
+      end else begin
+
+        // compare
+        if (admit_expected != ADMIT_OPEN) begin
+          admit_exact_cycles++;
+          if (in_desc_ready !== (admit_expected == ADMIT_HIGH))
+            fail($sformatf("in_desc_ready %b at edge %0d, admission model expects %b: %s (stim entry %0d)",
+                           in_desc_ready, cycle, admit_expected == ADMIT_HIGH, admit_reason, current_line));
+        end else begin
+          admit_open_cycles++;
+        end
+        if (out_valid && !out_valid_before && write_expected_edge != cycle - 1)
+          fail($sformatf("out_valid rose at edge %0d, but the admission model has no list at the end of the lanes", cycle - 1));
+        if (write_expected_edge == cycle - 1 && !(out_valid && !out_valid_before))
+          fail($sformatf("no list written into the output register at edge %0d, although the admission model has one at the end of the lanes", cycle - 1));
+        out_valid_before = out_valid;
+
+        // a high ready settles every open term
+        if (in_desc_ready) begin
+          config_known = 1'b1;
+          last_ordered = -1;
+          foreach (late_kind[index])
+            if (ordered_kind(late_kind[index]))
+              last_ordered = index;
+          for (int index = 0; index <= last_ordered; index++) begin
+            void'(late_edge.pop_front());
+            void'(late_kind.pop_front());
+          end
+        end
+
+        // beats at the coming edge
+        kind = in_data[127:124];
+        descriptor_taken = in_valid && in_desc_ready && kind == KIND_DESCRIPTOR;
+        other_taken = in_valid && in_ready && kind != KIND_DESCRIPTOR;
+
+        // lanes and backlog
+        at_end = lane_age.size() > 0 && lane_age[0] == LANE_STAGES;
+        stall = at_end && out_valid;
+        waiting = LISTS_PER_DESCRIPTOR * admit_descriptors - lists_issued;
+        backlog_ok = waiting <= BACKLOG_LIMIT || (waiting == BACKLOG_LIMIT + 1 && !stall && !issued_last);
+        spacing_ok = !descriptor_taken && cycle + 1 - admit_last_descriptor >= DESCRIPTOR_SPACING;
+
+        // ordered beats
+        recent_ordered = other_taken && ordered_kind(kind);
+        early_ordered = 1'b0;
+        foreach (early_kind[index])
+          if (ordered_kind(early_kind[index]))
+            if (early_edge[index] >= cycle - 2)
+              recent_ordered = 1'b1;
+            else
+              early_ordered = 1'b1;
+        late_ordered = 1'b0;
+        foreach (late_kind[index])
+          if (ordered_kind(late_kind[index]))
+            late_ordered = 1'b1;
+
+        // prediction for the next cycle
+        if (commit_watch && cycle + 1 >= commit_access_edge + COMMIT_SETTLE
+            && lists_written == LISTS_PER_DESCRIPTOR * admit_descriptors && cycle + 1 >= last_write_edge + COPY_SETTLE)
+          commit_watch = 1'b0;
+        if (!spacing_ok || !backlog_ok || recent_ordered || early_ordered)
+          admit_expected = ADMIT_LOW;
+        else if (late_ordered || !config_known || commit_watch)
+          admit_expected = ADMIT_OPEN;
+        else
+          admit_expected = ADMIT_HIGH;
+        admit_reason = $sformatf("spacing %b, %0d lists waiting, stall %b, issue in the last lane cycle %b, write-back, swap or superblock start pending %b",
+                                 spacing_ok, waiting, stall, issued_last, recent_ordered || early_ordered);
+
+        // queued beats taking effect
+        if (early_edge.size() > 0 && cycle >= early_edge[0] + EFFECT_DELAY && !queue_blocked(early_kind[0], cycle, 1'b0)) begin
+          void'(early_edge.pop_front());
+          void'(early_kind.pop_front());
+        end
+        if (late_edge.size() > 0 && cycle >= late_edge[0] + EFFECT_DELAY && !queue_blocked(late_kind[0], cycle, 1'b1)) begin
+          void'(late_edge.pop_front());
+          void'(late_kind.pop_front());
+        end
+
+        // lane cycle
+        if (!stall) begin
+          if (at_end) begin
+            void'(lane_age.pop_front());
+            lists_written++;
+            last_write_edge = cycle;
+            write_expected_edge = cycle;
+          end
+          foreach (lane_age[index])
+            lane_age[index]++;
+          issued_last = !issued_last && list_ready_edge.size() > 0 && list_ready_edge[0] <= cycle;
+          if (issued_last) begin
+            void'(list_ready_edge.pop_front());
+            lane_age.push_back(0);
+            lists_issued++;
+          end
+        end
+
+        // beats taken
+        if (descriptor_taken) begin
+          admit_descriptors++;
+          admit_last_descriptor = cycle;
+          repeat (LISTS_PER_DESCRIPTOR)
+            list_ready_edge.push_back(cycle + LIST_READY_CYCLE);
+        end
+        if (other_taken && (kind == KIND_LOAD || ordered_kind(kind))) begin
+          early_edge.push_back(cycle);
+          early_kind.push_back(kind);
+          late_edge.push_back(cycle);
+          late_kind.push_back(kind);
+        end
+      end
+    end
+  end
+
   task automatic take_list(int take_edge);
     int descriptor;
     int reference;
@@ -441,6 +652,10 @@ module mvref_tb;
     @(negedge pclk);
     #(TINY_NS);
     apb_penable = 1'b1;
+    if (write && address == COMMIT_ADDRESS && write_data[0]) begin
+      commit_watch = 1'b1;
+      commit_access_edge = edge_count;
+    end
     if (!apb_pready)
       fail($sformatf("apb_pready low in the access phase of a %s at 0x%03h", write ? "write" : "read", address));
     read_data = apb_prdata;
@@ -895,6 +1110,7 @@ module mvref_tb;
     $display("%t  out_ready low in %0d cycles, a list held at the edge before the handshake of %0d checked descriptors",
              $realtime, out_ready_low_cycles, stalled_before_handshake);
     $display("%t  %0.3f cycles per list over %0d lists", $realtime, cycles_per_list, window_lists);
+    $display("%t  in_desc_ready predicted in %0d cycles, left open in %0d", $realtime, admit_exact_cycles, admit_open_cycles);
     if (test_name == "workload" || test_name == "sb64") begin
       if (window_lists < 2)
         fail("fewer than two lists in the measurement window");
