@@ -177,14 +177,9 @@ module mvref_tb;
     return (input_state % 100) < percent;
   endfunction
 
-  function automatic bit output_chance(int percent);
+  function automatic bit output_chance(int chance, int scale);
     output_state = next_random(output_state);
-    return (output_state % 100) < percent;
-  endfunction
-
-  function automatic bit output_chance_permille(int permille);
-    output_state = next_random(output_state);
-    return (output_state % 1000) < permille;
+    return (output_state % scale) < chance;
   endfunction
 
   function automatic int output_hold_length(int longest);
@@ -295,7 +290,7 @@ module mvref_tb;
       end
 
       // out_ready pacing
-      if (out_hold_left == 0 && short_hold_permille > 0 && output_chance_permille(short_hold_permille))
+      if (out_hold_left == 0 && short_hold_permille > 0 && output_chance(short_hold_permille, 1000))
         out_hold_left = output_hold_length(short_hold_longest);
       if (out_hold_left > 0) begin
         ready = 1'b0;
@@ -304,7 +299,7 @@ module mvref_tb;
       end else if (output_percent >= 100) begin
         ready = 1'b1;
       end else begin
-        ready = output_chance(output_percent);
+        ready = output_chance(output_percent, 100);
       end
       out_ready = ready;
       if (!ready) begin
