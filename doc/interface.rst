@@ -253,9 +253,9 @@ Admission
    * - spacing
      - the last descriptor was taken at the end of cycle -14 or earlier
    * - ordering
-     - no write-back, swap or superblock start was taken in cycles -3 to -1, and every one taken earlier has taken effect by cycle -2
+     - every write-back, swap and superblock start taken before cycle 0 has taken effect by cycle -2 (so none was taken in cycles -3 to -1)
    * - configuration
-     - the core holds a configuration, and no commit waits for its copy in cycle -1
+     - the core holds a configuration, and in cycle -1 no commit that the core has seen waits for its copy
    * - above window
      - the above window of the current superblock is loaded
    * - backlog
@@ -265,7 +265,7 @@ Loads and reserved beats never hold admission back. The backlog term is seen at 
 
 - A cycle is a stall when a list is at the end of the lanes and ``out_valid`` is high, whether or not ``out_ready`` takes the list in the register. Every stage of the lanes holds in a stall and no list is issued. Every other cycle is a lane cycle.
 - A descriptor's seven lists are issued in order, from its own cycle 17 on (cycle 0 being that of its handshake). A list is issued in the first lane cycle in which all earlier lists have been issued and the previous lane cycle issued none.
-- A list issued in cycle c reaches the end of the lanes after the next four lane cycles. It is written into the output register at the end of the lane cycle after that, so ``out_valid`` rises five lane cycles after the issue.
+- A list issued in cycle c reaches the end of the lanes after the next four lane cycles. It is written into the output register at the end of the lane cycle after that, so ``out_valid`` rises at the end of the fifth lane cycle after the issue.
 - The lists waiting at the start of cycle -1 are seven for every descriptor taken before it, less those issued up to the end of cycle -2.
 
 Write-backs, loads, swaps and superblock starts take effect in the order they are taken, at most one a cycle and two cycles after the handshake at the earliest. A write-back or superblock start waits while a descriptor reads the context (its cycles 1 to 3). A load waits while the motion field is read (at most a descriptor's cycles 1 to 6), and so does a swap when temporal MVs are used. A superblock start also waits until the records of the superblock before it are written to the above store.

@@ -35,7 +35,7 @@ The projection tests were seen to fail on a copy of the model that rounds half u
 Runs
 ----
 
-Every run checks each list bit for bit, the latency of every descriptor that sees ``out_ready`` high from its handshake on (at most 24 cycles), the descriptor spacing of 14 cycles and that no list is lost, added or reordered. It presents every beat against the ready of its kind. Every wait for a commit polls ``STATUS`` back to back, and each read that shows the commit pending must also show ``STATUS[2]`` and ``STATUS[3]`` as the model gives them. ``STATUS[3]`` is low in the first commit of every run, so it must not rise before ``STATUS[0]`` falls. The column "shown by" names what the run adds to that.
+Every run checks each list bit for bit, the latency of every descriptor that sees ``out_ready`` high from its handshake on (at most 24 cycles), the descriptor spacing of 14 cycles, that no list is lost, added or reordered, and ``in_desc_ready`` in every cycle against the admission model described below. It presents every beat against the ready of its kind. Every wait for a commit polls ``STATUS`` back to back, and each read that shows the commit pending must also show ``STATUS[2]`` and ``STATUS[3]`` as the model gives them. ``STATUS[3]`` is low in the first commit of every run, so it must not rise before ``STATUS[0]`` falls. The column "shown by" names what the run adds to that.
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +88,48 @@ Every run checks each list bit for bit, the latency of every descriptor that see
 
 A copy of ``rtl/sort.sv`` that admits a descriptor with up to nine waiting lists, whatever the issue and the stall in the deciding cycle, passes the other nine runs and fails ``stalls`` with a latency of 26 cycles (descriptor 94). The real rule reaches 24 only in ``stalls``, so the largest latency over all runs (``bench_max_latency_cycles``) is 24, the specification's limit.
 
-The two terms of the nine-list case are not told apart one at a time:
+Admission check
+^^^^^^^^^^^^^^^
 
-- Without the stall term, every run passes unchanged. No run reaches nine waiting lists with no issue in the cycle before and a stall in the deciding cycle. We expect that state to be unreachable, because with issues two cycles apart a list reaches the end of the lanes in the cycle after the next issue, but this is not proven.
-- Without the issue term, 244 of the 253 checked descriptors of ``stalls`` take 24 cycles instead of 23, and ``backpressure``, ``reset_core``, ``reset_apb`` and ``commit`` reach 24 as well, but no latency exceeds 24. That copy fails ``stalls`` only because no checked descriptor then finds a list held before its handshake.
+The bench predicts ``in_desc_ready`` for every cycle outside ``rst_n`` from the port activity alone, by the rule of the interface note (section Admission), and fails at the first cycle where the port differs. The model in ``tb/mvref_tb.sv`` works as follows:
+
+- It counts the descriptors taken and the lists issued, and moves every issued list through the lanes. A descriptor's lists are ready from its cycle 17, a list is issued in a lane cycle when the lane cycle before issued none, and a list at the end of the lanes either stalls (``out_valid`` high) or is written into the output register. Every rise of ``out_valid`` must fall on an edge where the model writes a list, so the model cannot drift from the design unseen.
+- It keeps write-backs, loads, swaps and superblock starts in two queues. In one they take effect as early as the interface note allows, in the other as late. The ordering term is false while the early queue still holds a write-back, swap or superblock start, true when the late queue holds none, and open in between. A superblock start stays in the late queue until ``in_desc_ready`` is next high, because its wait for the above store and the loading of the above window are not seen at the ports.
+- It leaves the configuration term open from ``rst_n`` until ``in_desc_ready`` is first high, and the commit open from the access phase of a ``COMMIT`` write until at least 12 cycles later and 3 cycles after the last list of earlier descriptors was written into the output register. This covers the synchronizer and the copy.
+
+In an open cycle either value passes, but a term that the ports settle still applies, so ``in_desc_ready`` must be low whenever one of them is false. Over the ten runs 51,940 cycles are predicted and 18,506 are left open, about 1,550 of them in every run before its first commit.
+
+Each copy below was simulated in all ten runs in a Verilator build of the bench made outside ``signoff``. The real RTL passes all ten in the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - copy
+     - failing runs
+     - first failing cycle
+   * - ``room_after_issue`` in ``rtl/sort.sv`` stuck at 0 when it is set in a cycle of ``stack_done``
+     - ``stalls``
+     - edge 2884: ``in_desc_ready`` 0, model 1, nine lists waiting, no stall, no issue in the last lane cycle
+   * - the nine-list case without its issue term
+     - ``backpressure``, ``stalls``, ``reset_core``, ``reset_apb``, ``commit``
+     - edges 2286, 1735, 5998, 2404 and 6572: ``in_desc_ready`` 1, model 0, nine lists waiting, an issue in the last lane cycle
+   * - the nine-list case without its stall term
+     - none
+     - 
+   * - ``rtl/link_in.sv`` admitting in the cycle after a write-back, swap or superblock start is taken
+     - every run but ``workload`` and ``stalls``
+     - ``trees`` at edge 1817: ``in_desc_ready`` 1, model 0, a write-back pending
+
+We ran the bench from before the admission check on the first copy, and it passed all ten runs. On the second copy that bench was found earlier to fail only ``stalls``, because no checked descriptor then found a list held before its handshake (244 of its 253 checked descriptors took 24 cycles instead of 23, and no latency exceeded 24).
+
+The copy without the stall term behaves exactly as the design, so no case can catch it. With nine lists waiting, the older of the two descriptors behind them has issued five lists and the rest of its lists are ready, so it issues in every second lane cycle. When the lane cycle before the deciding cycle issued no list, the one before that did, and the two lists issued last have had one and three lane cycles since their issue. Neither has reached the end of the lanes, which takes four, and every list issued before them reached it in a lane cycle and was written then. The deciding cycle therefore cannot be a stall. No run reaches that state, and no prover run has shown it.
+
+Not covered by the admission check:
+
+- The cycle in which admission resumes after a commit, after ``rst_n`` and after a superblock start is not checked, because the prediction is open there. Only a settled term that is false still holds ``in_desc_ready`` low.
+- The room_after_issue copy is caught in one cycle of one run, as noted under surviving mutants.
+- The lanes are followed from the interface note's timing, so a design whose lanes take another number of cycles fails the check even when its lists leave in time.
 
 Directed cases
 --------------
@@ -216,7 +254,7 @@ Surviving mutants
 Commit c418244 carries the timing rework after the freeze and the ``stalls`` run, so its mutant draw is new. Three mutants survive there, the stack carry described below and two new ones:
 
 - ``descriptor_age == 2`` in the context read stepping of ``rtl/link_in.sv``, with bit 2 of the age stuck at 0, so the selects also step at age 6. The selects are read only in a descriptor's cycles 1 to 3 and are loaded again from the input beat in every cycle that does not step, and no descriptor is taken within 14 cycles of the last, so the extra step at age 6 is overwritten before any read. We take it as equivalent by this reasoning; no prover run has shown it.
-- ``room_after_issue`` in ``rtl/sort.sv``, stuck at 0 when it is set in a cycle of ``stack_done``. It matters only when exactly nine lists wait after a copy and the next descriptor is deciding in the following cycle, and then it delays that descriptor's admission by one cycle. Latency counts from the handshake, so no check of the bench sees the delay. It is a weakness of the bench: catching it needs an expected admission cycle, which the bench does not model.
+- ``room_after_issue`` in ``rtl/sort.sv``, stuck at 0 when it is set in a cycle of ``stack_done``. It matters only when exactly nine lists wait after a copy and the next descriptor is deciding in the following cycle, and then it delays that descriptor's admission by one cycle. Latency counts from the handshake, so no list or latency check sees the delay. The admission check now fails a hand-made copy with this fault in ``stalls`` (edge 2884). That is the only cycle of the ten runs in the state, so a change to ``stalls`` or to the lane timing can lose it again. The mutant run has not been repeated with the admission check.
 
 The mutant run catches both mutants of the extra search capture that D9 and D10 were written for in ``review``. The mutants left over change logic that no legal input reaches, so no case can catch them. In the run on commit 0b1de31 the prover showed the second one equivalent, so the first was the only survivor. In the run on commit 2948611 the prover did not finish on the second one, so both were survivors:
 
