@@ -165,10 +165,10 @@ The MV difference classes get a cycle of their own (cycle 18 for entries 0 to 3)
 
 With ``out_ready`` low, a list that reaches a full output register waits at the end of the lanes, and the lanes and the issue stall with it until the register is taken. Every stage of the lanes holds during a stall, so no list is dropped or issued twice. While the output register is taken in time, a list arrives at the output every two cycles and meets an empty register.
 
-``in_desc_ready`` is high when the last descriptor was taken at least 14 cycles earlier, no other beat was taken in the previous cycle, the configuration is valid and no commit is pending, and few enough lists of earlier descriptors are still to be issued to the lanes. The new descriptor's first list must be issued by its cycle 18 to be taken in cycle 24. Admission in cycle 0 is decided in cycle -1 from the state at its start. With ``out_ready`` high from cycle 0 on, a stall can only occur in cycles -1 and 0, so every waiting list is issued by cycle 16 and the new one in cycle 18 at the latest when at most eight lists are waiting:
+``in_desc_ready`` is high when the last descriptor was taken at least 14 cycles earlier, every write-back, swap and superblock start taken before it has taken effect, the configuration is valid and no commit is pending, the above window is loaded, and few enough lists of earlier descriptors are still to be issued to the lanes (the interface note gives each term to the cycle). The new descriptor's first list must be issued by its cycle 18 to be taken in cycle 24. Admission in cycle 0 is decided in cycle -1 from the state at its start. With ``out_ready`` high from cycle 0 on, a stall can only occur in cycles -1 and 0, so every waiting list is issued by cycle 16 and the new one in cycle 18 at the latest when at most eight lists are waiting:
 
 - Up to eight waiting lists admit the descriptor.
-- Nine admit it when no stall occurs in cycle -1 and no list was issued in cycle -2, because then one of the nine is issued in cycle -1 and at most one stall cycle remains.
+- Nine admit it when no stall occurs in cycle -1 and the last lane cycle before it issued no list, because then one of the nine is issued in cycle -1 and at most one stall cycle remains.
 
 In steady state nine lists are waiting in cycle -1 and the second case holds. A descriptor that waits in the stacks for a bank always leaves more than nine lists waiting, so the next descriptor is held back until the copy. ``in_ready`` is high when the load buffer has room.
 
