@@ -82,7 +82,7 @@ The picture shows the same empty strips along the east and west edges as r10, fr
 Clock tree
 ----------
 
-The tree stage ran on this placement with the flow of commit 91f92cb (design repair with the scan enable's case lifted) in a build folder of its own. The builder made 403 buffers for 1,392 sinks on the macro and gate net of ``clk``, 7,424 free registers and 744 ``pclk`` registers (at least 8 buffers on a clock path). With propagated clocks, 929 endpoints missed setup, the worst -173.5 ps at the enable of a context clock gate clone, since a gate is clocked a stage earlier than the registers that launch its enable. Setup repair reached -44.9 ps (631 endpoints) by its 130th move and held there to its 351st, where the run was stopped, so no tree database was written and our clock report was not run on it:
+The tree stage ran on this placement with the flow of commit 91f92cb (design repair with the scan enable's case lifted) in a build folder of its own. The builder made 403 buffers for 1,392 sinks on the macro and gate net of ``clk``, 7,424 free registers and 744 ``pclk`` registers (at least 8 buffers on a clock path). With propagated clocks, 929 endpoints missed setup, the worst -173.5 ps at the enable of a context clock gate clone, since a gate is clocked a stage earlier than the registers that launch its enable. Setup repair reached -44.9 ps (631 endpoints) by its 130th move and held there through its 500 moves. An earlier version of this record said the run was stopped there: the log had been read only to move 351, while the stage went on to its end and wrote its database. After the last move, with the enables' slack recomputed, the worst slack was -10.1 ps on 51 endpoints (lane class flops, TNS -0.16 ns), and hold repair then inserted 1,091 buffers (worst hold slack +5.0 ps against the 5 ps margin):
 
 ::
 
@@ -90,8 +90,11 @@ The tree stage ran on this placement with the flow of commit 91f92cb (design rep
           0*  |       0 |       0 |        0 |      0 |     0 |    +0.0% | -173.543 |   -63405.9 |   -33759.4 |    929
          10*  |       1 |       4 |        5 |      0 |     1 |    +0.0% | -102.650 |   -62699.3 |   -17221.5 |    929
         132+  |       1 |     107 |       15 |      0 |     1 |    +0.0% |  -44.925 |   -60350.9 |    -5997.2 |    631
-        351+  |       1 |     200 |       15 |      0 |     4 |    +0.0% |  -44.925 |   -59363.0 |    -2869.6 |    631
+        500+  |       1 |     235 |       15 |      0 |     4 |    +0.0% |  -44.925 |   -59242.6 |    -2178.0 |    631
+       final  |       1 |     752 |       15 |      0 |     4 |    +0.0% |  -10.126 |   -58315.2 |     -158.4 |     51
+    [INFO RSZ-0032] Inserted 1091 hold buffers.
+    Design area 35959 um^2 49% utilization.
 
-So the reworked RTL is within the trial target after the tree too, before hold repair and routing. The gate enables are the next family: an enable can be registered a cycle earlier, or the gate clones can sit nearer the root.
+So the reworked RTL is within the trial target after the tree too, before routing. Our clock report on this database (placement parasitics, M5 clock wires) gives an insertion delay of 412.3 ps and a skew of 81.0 ps. The clock port's outside driver alone takes 74.7 ps of it, because the two root buffers that the builder places at the middle of the core load the port with 18.3 fF, most of it the 68 um wire from the west edge.
 
 Not run: global and detailed routing of this RTL, and the sign-off of its layout.

@@ -118,11 +118,11 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - ``r10_first_pass_gds.rst``
    * - r11
      - f968a09 (RTL), flow of 8d70a72
-     - detailed placement; clock tree stopped in setup repair
-     - +0.0008 placed (ideal clocks); -0.045 after the tree, repair stopped
-     - 0 placed
-     - not reached
+     - clock tree with setup and hold repair
+     - +0.0008 placed (ideal clocks); -0.010 after the tree
+     - 0 placed; -0.16 after the tree
+     - +0.005 (5 ps margin, 1,091 buffers)
      - -
      - -
-     - 214,530 cells synthesized; 35,085 placed, 48% utilization, die 137.3 x 542.7 um
+     - 214,530 cells synthesized; 35,085 placed, 48% utilization; 35,959 after the tree, 49%; die 137.3 x 542.7 um
      - ``r11_placement.rst``
