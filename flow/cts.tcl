@@ -30,14 +30,31 @@ foreach sram [sram_instances] {
   $pin disconnect
 }
 
+# CLOCK PORT BUFFER
+# The builder places its root at the middle of the core, so the port's outside driver saw the
+# 68 um wire to it (18 fF, 75 ps at SS in r11). A buffer fixed beside the pin takes that wire.
+set port_net [[$block findBTerm clk] getNet]
+set tree_net [odb::dbNet_create $block clk_tree]
+$tree_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)] clk_port_buffer]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $tree_net
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$port_buffer setLocation [expr {[[$block getCoreArea] xMin] + [dbu 1.0]}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+$port_buffer setPlacementStatus FIRM
+
 # TREE
 # Only the nets of the two clock pins get a tree. Each gate clone drives its registers directly,
 # so the gated nets need none, and a tree under every clone made the builder hold the free
 # registers back by three delay buffers (75 ps) to balance them.
 set root_nets {}
-foreach port {clk pclk} {
-  lappend root_nets [[[$block findBTerm $port] getNet] getName]
-}
+set root_nets [list [$tree_net getName] [[[$block findBTerm pclk] getNet] getName]]
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \

@@ -28,6 +28,7 @@ export PLACE_DENSITY = 0.55
 # A BUFx24 root loads the clk port's driver with 17 fF. The tree alone on the r08 placement
 # came 12 ps earlier with a BUFx12f root, at the same skew.
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_LAYERS = M5-M6
 export CLOCK_WIRE_LAYER = M5
