@@ -31,15 +31,18 @@ module mvref
 
   // RESETS
   logic core_rst_n;
-  logic core_port_rst_n;
+  logic core_north_rst_n;
+  logic core_south_rst_n;
   logic apb_rst_n;
   logic apb_port_rst_n;
 
-  reset_sync u_core_reset_sync (
+  reset_sync #(
+    .PORT_COPIES (2)
+  ) u_core_reset_sync (
     .clk        (clk),
     .rst_in_n   (rst_n),
     .rst_out_n  (core_rst_n),
-    .port_rst_n (core_port_rst_n)
+    .port_rst_n ({core_south_rst_n, core_north_rst_n})
   );
 
   reset_sync u_apb_reset_sync (
@@ -113,7 +116,7 @@ module mvref
   link_in u_link_in (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .port_rst_n      (core_port_rst_n),
+    .port_rst_n      (core_north_rst_n),
     .test_enable     (scan_en),
     .in_valid        (in_valid),
     .in_data         (in_data),
@@ -464,7 +467,7 @@ module mvref
   link_out u_link_out (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .port_rst_n  (core_port_rst_n),
+    .port_rst_n  (core_south_rst_n),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),

@@ -1,14 +1,16 @@
 // Reset synchronizer with asynchronous assertion and two-edge release.
-module reset_sync (
-  input  logic clk,
-  input  logic rst_in_n,
-  output logic rst_out_n,
-  output logic port_rst_n
+module reset_sync #(
+  parameter int PORT_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_in_n,
+  output logic                   rst_out_n,
+  output logic [PORT_COPIES-1:0] port_rst_n
 );
 
-  logic stage1;
-  logic stage2;
-  logic port_stage;
+  logic                   stage1;
+  logic                   stage2;
+  logic [PORT_COPIES-1:0] port_stage;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -20,13 +22,16 @@ module reset_sync (
     end
   end
 
-  // The handshake outputs take their reset from a copy of the last stage, because the buffer tree
-  // of the core's reset is too slow for the output budget. Both release on the same edge.
-  (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      port_stage <= 1'b0;
-    end else begin
-      port_stage <= stage1;
+  // The handshake outputs take their reset from copies of the last stage, because the buffer tree
+  // of the core's reset is too slow for the output budget. Each copy serves the ports of one edge,
+  // since one flop cannot reach both ends of the outline in time. All release on the same edge.
+  for (genvar copy = 0; copy < PORT_COPIES; copy++) begin : g_port
+    (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        port_stage[copy] <= 1'b0;
+      end else begin
+        port_stage[copy] <= stage1;
+      end
     end
   end
 
