@@ -223,10 +223,12 @@ The figures for commit 2948611, which added D14, come from our run of ``make tes
      - commit e58c9be
      - commit c418244
      - commit 402e2e0
+     - commit 44e2b66
    * - lines
      - 98.5% (1,520 of 1,543)
      - 99.8% (1,540 of 1,543)
      - 99.8% (1,544 of 1,547)
+     - 99.8%
      - 99.8%
      - 99.8%
    * - branches
@@ -235,17 +237,20 @@ The figures for commit 2948611, which added D14, come from our run of ``make tes
      - 99.2% (504 of 508)
      - 99.6%
      - 99.6%
+     - 99.6%
    * - mutants over all modules
      - 29 of 30 caught, 3 proved equivalent
      - 28 of 30 caught, 2 proved equivalent
      - 28 of 30 caught, 2 proved equivalent
      - 28 of 30 caught (93.3%)
      - 28 of 30 caught, 2 proved equivalent
+     - 29 of 30 caught, 3 proved equivalent
    * - mutants in control logic
      - 20 of 20 caught, 1 proved equivalent
      - 20 of 20 caught, 1 proved equivalent
      - 20 of 20 caught, 1 proved equivalent
      - 19 of 20 caught (95%)
+     - 20 of 20 caught, 1 proved equivalent
      - 20 of 20 caught, 1 proved equivalent
 
 D14 adds the division factors of offsets 9 to 11, 13 to 15 and 17 to 30 in ``rtl/tscale.sv``. The RTL is the same as on 0b1de31, and so is the mutant draw. Commit e58c9be carries the first size cuts after the RTL freeze (the sorted buffer's banks and the context's active window hand on their flops' inverted outputs), and its figures come from our run of ``make test`` on it; the same two mutants survive there. The lower count on 2948611 is the stack carry mutant described below, which the prover did not decide in that run. The lines still not reached are:
@@ -260,6 +265,8 @@ Commit c418244 carries the timing rework after the freeze and the ``stalls`` run
 
 - ``descriptor_age == 2`` in the context read stepping of ``rtl/link_in.sv``, with bit 2 of the age stuck at 0, so the selects also step at age 6. The selects are read only in a descriptor's cycles 1 to 3 and are loaded again from the input beat in every cycle that does not step, and no descriptor is taken within 14 cycles of the last, so the extra step at age 6 is overwritten before any read. We take it as equivalent by this reasoning; no prover run has shown it.
 - ``room_after_issue`` in ``rtl/sort.sv``, stuck at 0 when it is set in a cycle of ``stack_done``. It matters only when exactly nine lists wait after a copy and the next descriptor is deciding in the following cycle, and then it delays that descriptor's admission by one cycle. Latency counts from the handshake, so no list or latency check saw the delay.
+
+Commit 44e2b66 gives the core's reset one port copy for each edge. In our run of ``make test`` on it the ``link_in`` age mutant is the only survivor, because the prover showed the stack carry equivalent this time.
 
 Commit 402e2e0 adds the admission check to the bench. Our run of ``make test`` on it (``signoff run --only lock,design,bench,coverage,mutants``) catches the ``room_after_issue`` mutant, in ``stalls``, and gives the figures of the last column. The two survivors there are the ``link_in`` age mutant above and the stack carry below. The admission check catches ``room_after_issue`` in one cycle of one run (edge 2884 of ``stalls`` in the hand-made copy), the only cycle of the ten runs in that state, so a change to ``stalls`` or to the lane timing can lose it again.
 

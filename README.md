@@ -19,7 +19,7 @@ After the freeze, the RTL was reworked for the placed timing report of r08 (`doc
 Closed:
 - Specification, interface note, review table (R1 to R13, I5.1 to I5.6, M1 to M4) and test plan.
 - Reference model and the ten generated bench runs, with directed cases D1 to D14 and the short-stall run that tells the admission rule from a plain limit; full-size RTL of every unit (LANES = 4).
-- `make test` passes on the RTL and bench of commit 402e2e0: the bench in all ten runs with its admission check, coverage 99.8% of lines and 99.6% of branches, mutants 28 of 30 and control mutants 20 of 20 (the two survivors are reasoned in `doc/testplan.rst`).
+- `make test` passes on the RTL and bench of commit 44e2b66: the bench in all ten runs with its admission check, coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and control mutants 20 of 20 (the survivor is reasoned in `doc/testplan.rst`).
 - Throughput 2.000 cycles per list; latency 23 cycles in every run but one, 24 in the short-stall run (limit 24).
 - Placed setup at SS within the trial target (r11).
 - In the sign-off run of r10 (stopped before it ended): lock, design, bench, coverage, mutants, gate-level simulation, equivalence of the final netlist with the RTL, crossings, power, parasitics, corners and grid pass, and structure passes once the unused APB bits are listed.
