@@ -315,6 +315,8 @@ Changes after the freeze, each for a report:
      - placed setup of r08: sort to lanes -557 ps, inside the sort -151 ps, extra search -144 ps, ``scan`` to sort -124 ps
    * - the ready outputs gated by a copy of the reset synchronizer's last stage
      - placed setup of r08: the core reset to ``in_desc_ready``, ``out_valid`` and ``in_ready``, -172 to -119 ps
+   * - one copy of the core reset for the north readies and one for ``out_valid`` on the south edge
+     - setup of r12 after the tree: the single copy to ``out_valid`` -34 ps and to ``in_ready`` -27 ps, because one flop cannot reach both ends of the outline
 
 Clocks, resets and modes
 ------------------------
