@@ -126,3 +126,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - -
      - 214,530 cells synthesized; 35,085 placed, 48% utilization; 35,959 after the tree, 49%; die 137.3 x 542.7 um
      - ``r11_placement.rst``
+   * - r12
+     - 900afae (RTL), flow of 0b14f6b
+     - global routing with repair
+     - -0.031 placed; -0.035 after the tree; -0.040 after global routing
+     - -0.11 placed; -2.59 after the tree; -3.21 after global routing
+     - +0.005 at FF
+     - 0 on every layer (M3 62%)
+     - -
+     - 215,388 cells synthesized; 35,539 placed, 49%; 36,501 after global routing, 50%
+     - ``r12_clock_tree.rst``
