@@ -56,28 +56,26 @@ The whole die is routed, with M3 (pink) the densest layer, as global routing pre
 Sign-off
 --------
 
-``signoff run signoff/mvref.toml --record -j 12`` on the branch's database and GDS, both modes, slow, typical and fast corners.
-
-The run started at 21:07 and had not ended when the session had to land its work at 00:50: the timing audit of the shift mode (constraints, exceptions) was still running, and the checks placement, macros, routing, IR drop, clocks, levels, goals, faults and the record (``runs/signoff.csv``) had not reported. So this is not yet a whole run. Its lines so far (the bracketed reasons are the pending rows of the time, written before r10):
+The first ``signoff run signoff/mvref.toml --record -j 12`` on the branch's database and GDS (both modes, slow, typical and fast corners) was stopped after 3 h 40 min with 20 checks reported, while the shift mode's constraint audit was still running. We ran it again from the start in the next session, with ``-j 10`` and the pending rows of main (branch ``r10-route``, commit 59d27c4), since the branch still carried the rows of r08 and each check that passes under a stale row fails on it. That run had reported every check but routing and the goals after 4 h 40 min, when this work had to land: the routing check, which runs the router's checker over the die in strips twice (at two tile sizes, so that false markers at the tile edges drop out), was in its second pass. So ``runs/signoff.csv`` is still not recorded.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - verdict
-     - what failed
-   * - lock, design, bench, coverage, mutants, crossings
+     - what failed, or the figure
+   * - lock, design, bench, structure, coverage, mutants, grid, gate-level simulation, RTL against the netlist, parasitics, corners, crossings, power
      - pass
      -
-   * - gate-level simulation, equivalence with the RTL, RTL against the final netlist, power, parasitics, corners, grid, antenna
-     - fail only on their pending rows, which nothing fails any more
-     - the rows are removed
+   * - equivalence, placement, macros, constraints (sdc), constrained, exceptions, IR drop, levels, faults
+     - pass; only their pending rows of the time failed, and those rows are removed
+     - IR drop at TT: VDD 1.01% (7.1 mV), VSS 0.79%, fed over the pin shapes on M8; levels and faults judge nothing here (no hardened block, no fault list)
+   * - antenna
+     - not judged
+     - the kit has no antenna rules
    * - size
      - open
      - 211,660 cells, buffers and ties aside, against 150,000
-   * - structure
-     - open
-     - 4 constant outputs (``apb_prdata[25]``, ``[28]``, ``[29]``, ``[31]``) and 9 unread inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:25]``); now listed under ``[[allow]]`` with their reasons, after which ``--only structure`` passes on the same netlist
    * - drc
      - open
      - 19 rules on 165 of the die's 825 windows, among them M4.S.2 (212), M4.AUX.3 (164), M4.S.1 (136), M6.AUX.3 (10), M2.S.6 (9); 94,575 more markers in 18 rules that stock blocks break too
@@ -86,25 +84,29 @@ The run started at 21:07 and had not ended when the session had to land its work
      - 5,358 shorts, the router's shorts of its one iteration
    * - slack
      - open
-     - setup -0.600 ns at SS (7,294 of 62,626 endpoints, sort to lanes), -0.175 ns at TT; output setup -0.145 ns at ``in_desc_ready``; hold -0.015 ns at FF on 83 endpoints in both modes (``u_link_in/beat_q`` to the load buffer)
+     - setup -0.600 ns at SS (7,294 of 62,626 endpoints, sort to lanes), -0.175 ns at TT; output setup -0.145 ns at ``in_desc_ready`` (SS) and -0.034 ns (TT); hold -0.015 ns at FF on 83 endpoints in both modes (``u_link_in/beat_q`` to the load buffer); the shift mode meets setup
    * - electrical
      - open
-     - slew over 0.32 ns on 1,430 pins at SS, the worst 5.1 ns at the SE pins of ICG clones: the clones join the scan enable's nets after placement repair, and the tree stage's repair took those nets for constants under the case analysis
-
-The antenna check found no fault, but notes that the kit has no antenna rules, so it judges nothing. IR drop of VDD was computed (2.45 million resistors, 1.5 mA the largest current) but had not been judged when the run was stopped.
+     - slew over 0.32 ns on 1,430 pins at SS (1,133 at TT, 1,280 at FF), the worst 5.1 ns at the SE pins of ICG clones: the clones join the scan enable's nets after placement repair, and the tree stage's repair took those nets for constants under the case analysis
+   * - clocks
+     - open
+     - clock-pin slew at TT 154.6 ps against 60 ps on 2,442 of 30,612 pins, in both modes; the tree is built and the port registers are within their bound
+   * - routing, goals, record
+     - not reported when this work landed
+     -
 
 ::
 
-    FAIL  gatesim      18 of 19 items passed, 1072 s
-            fail pending/*: nothing fails under the pending row mvref:gatesim: remove the row
-    FAIL  equiv        6 of 7 items passed, 553 s
-            note: compared only with scan_en = 0, scan_mode = 0
-    OPEN  slack        36 of 42 items passed, 7823 s
+    OPEN  clocks       14 of 16 items passed, 11650 s
+            fail slew/func/TT: 154.55 ps (at most 60), u_ctx/g_row[1].g_column[6].stored[59]$_DFF_P_/CLK; 2442 of 30612 pins over
+    OPEN  slack        36 of 42 items passed, 7674 s
             fail setup/func/SS: -0.60018 ns (at least 0), u_sort/g_lane[1].first_half[0]$_DFF_P_/QN to g_lane[1].u_cost_lane/candidate[43]$_SDFF_PN1_/D; 7294 of 62626 endpoints miss, by 1576 ns in all
             fail hold/func/FF: -0.015272 ns (at least 0), u_link_in/beat_q[117]$_DFF_P_/QN to u_link_in/g_entry[2].stored_payload[117]$_DFF_P_/D; 83 of 61921 endpoints miss, by 0.323 ns in all
-    OPEN  lvs          6 of 7 items passed, 8162 s
+    OPEN  lvs          6 of 7 items passed, 6812 s
             fail shorts: 5358 shorts: clknet_leaf_680_clk_regs to out_data[85], in_data[110] to net74335 to net75990, ...
-
+    FAIL  ir           2 of 3 items passed, 13611 s
+            fail pending/*: nothing fails under the pending row mvref:ir: remove the row
+            note: static, with ideal supplies: VDD over its 25 pin shapes on M8; VSS over its 26 pin shapes on M8
 
 Own checks on the same database:
 
@@ -126,14 +128,24 @@ Own checks on the same database:
    * - ``make abutment``
      - fails: no short across the seam and no DRC marker in the pair that neither copy has alone (28,192 markers in a copy, 56,384 in the pair, 41 rules), but the halo blockages of the SRAMs reach 0.9 um past the east and west die edges on layer 31/0, since the GDS carries the DEF's blockages. The floorplan now clips them to the core, and ``scripts/check_floorplan.py`` fails any blockage past the core (it finds 4 on this database and none on a new floorplan).
    * - ``make views-check``
-     - not run: the views were not written for this database
+     - fails with 4,173 faults at the three corners (limit 10 ps)
 
 The chain report that ``make scan-flush`` reads was written from the tree stage's own chain order of r08 (``4_1_scan_order.txt``), because the build folder of r08 no longer held its stitch report.
+
+The views were written from this database with ``flow/views.tcl``, one corner a session, and compared by ``scripts/check_views.py``. The models differ from the routed macro far beyond 10 ps, and in one direction at each kind of arc: input setup 47 to 57 ps on the APB inputs and 260 ps at ``rst_n``, input hold 24 to 34 ps, output min (the clock-to-output of the hold check) up to 225 ps at ``in_desc_ready``, output max up to 14 ps. We have not yet found the cause.
+
+::
+
+    slow     input  setup   338 rows, worst  +259.72 ps at rst_n rise from clk rise: slack 945.13 routed, 1204.85 model
+    slow     input  hold    336 rows, worst   +33.51 ps at apb_paddr[2] fall from pclk rise: slack 218.19 routed, 251.70 model
+    slow     output max     834 rows, worst   +12.01 ps at apb_prdata[0] fall from pclk rise
+    slow     output min     834 rows, worst  +225.04 ps at in_desc_ready rise from clk rise: clock to output 467.89 routed, 692.93 model
+    FAIL: 4173 faults
 
 What follows
 ------------
 
 - Routing at this size stays out of reach of a clean result on this machine: one iteration takes 100 minutes and all its memory. The RTL must shrink, and the placement should use the whole core: a target density near the utilization (about 0.55 in place of 0.60) spreads the cells into the empty edge strips and takes wire out of the crowded middle, where most M2 and M3 violations are.
 - The timing rework of the RTL after r08 (placed paths of r08 grouped by unit in ``make timing-families``) is measured in run r11.
-- The sign-off run is to be made whole on this database at the start of the next session, before anything else takes the machine.
-- Not run: detailed routing past iteration 0, antenna repair, the ECO's repairs, the Liberty views and their check.
+- The sign-off run is to be made whole: started at the beginning of a session with nothing else on the machine, it should end within the session.
+- Not run: detailed routing past iteration 0, antenna repair and the ECO's repairs.
