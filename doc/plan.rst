@@ -373,7 +373,7 @@ The chains are stitched by location right after global placement:
 
 A bit applied to ``scan_in[i]`` before rising edge j of the chain's clock appears on ``scan_out[i]`` after edge j + L - 1, where L is the chain's length, and it is inverted when L is odd. The stitching writes the chains in shift order, with the flops left out, to ``reports/scan_chains.txt`` in the build folder.
 
-Synchronizer stages are left out. The two stages of every ``sync_bit`` and ``reset_sync`` (14 flops) and the three port copies of the resets stay plain flops and join no chain, for two reasons:
+Synchronizer stages are left out. The two stages of every ``sync_bit`` and ``reset_sync`` and the port copies of the resets stay plain flops and join no chain, for two reasons:
 
 - A scan mux in front of a first stage adds logic on the asynchronous path.
 - A chain link from a first stage gives it a second load, and a chain that ends on a first stage fails the crossing check.
