@@ -136,3 +136,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - -
      - 215,388 cells synthesized; 35,539 placed, 49%; 36,501 after global routing, 50%
      - ``r12_clock_tree.rst``
+   * - r13
+     - 44e2b66 (RTL), flow of 0b14f6b
+     - clock tree with setup and hold repair
+     - -0.017 placed; -0.017 at the end of setup repair after the tree; -0.053 in the stage's report after hold repair
+     - -0.42 placed; -26.5 in the stage's report
+     - +0.005 at FF (1,141 buffers)
+     - -
+     - -
+     - 215,390 cells synthesized; 35,563 placed, 49%
+     - ``r13_reset_copies.rst``
