@@ -10,11 +10,11 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. This README describes the RTL of commit 44e2b66 and the flow of commit 0b14f6b. Each figure names its run, and `runs/runs.rst` gives each run's commit.
+The design is **not signed off**. This README describes the RTL of commit 44e2b66 and the flow of commit 0b14f6b, and its figures come from the runs named beside them, up to commit 5799bf1. Each figure names its run, and `runs/runs.rst` gives each run's commit.
 
 The first full pass reached GDS in run r10: r08's global-routed database (RTL of the freeze, commit 4a6ed57) through one detailed routing iteration, fill and GDS (`runs/r10_first_pass_gds.rst`). Routing stopped after its first iteration on purpose, so that the layout shows every class of fault at once. The whole `signoff run --record` on it, in both modes, had reported every check but routing and the goals after 4 h 40 min, when this work had to land, so `runs/signoff.csv` is not yet recorded. Its verdicts are in the record and below.
 
-After the freeze, the RTL was reworked for the timing reports of r08 and r12 (`doc/plan.rst`, section RTL freeze, lists each change with its report). Run r11 placed the reworked RTL with no failing setup endpoint at SS. Run r12 takes it to global routing with an even placement and a clock port buffer (`runs/r12_clock_tree.rst`): no overflow, setup -40.2 ps at SS on 456 endpoints after repair with global-route parasitics, hold +4.75 ps at FF. The core reset's port copy was the worst path after the tree there, so each edge now has its own copy (commit 44e2b66), whose layout is the next run.
+After the freeze, the RTL was reworked for the timing reports of r08 and r12 (`doc/plan.rst`, section RTL freeze, lists each change with its report). Run r11 placed the reworked RTL with no failing setup endpoint at SS. Run r12 takes it to global routing with an even placement and a clock port buffer (`runs/r12_clock_tree.rst`): no overflow, setup -40.2 ps at SS on 456 endpoints after repair with global-route parasitics, hold +4.75 ps at FF. The core reset's port copy was the worst path after the tree there, so each edge now has its own copy (commit 44e2b66). Run r13 takes that RTL through the tree (`runs/r13_reset_copies.rst`), where setup repair ends at -17.0 ps on 68 endpoints, though the stage's own report after hold repair reads -52.7 ps inside the sort, which is not yet explained.
 
 Closed:
 - Specification, interface note (with the admission rule cycle by cycle), review table (R1 to R13, I5.1 to I5.6, M1 to M7) and test plan.
@@ -29,7 +29,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Size: 211,660 logic cells in the sign-off of r10 (215,388 cells in all in r12's synthesis) against the 150,000 that the size check allows, for a specification of about 50,000. The temporal projection (59,000 cells), the seven stacks (44,000), the sort with its buffer (37,000) and the context (30,000) are most of it. The size is also what makes detailed routing take 100 minutes an iteration and all of the machine's memory.
 - Routing of r10: 92,693 router markers after its one iteration, most on M2 and M3; DRC finds 19 rules broken and LVS 5,358 shorts among them. The routing check itself had not reported when this work landed.
 - Timing: r10 (RTL of the freeze) misses setup by 0.600 ns at SS and hold by 15 ps at FF; r12 (reworked RTL) misses setup by 40 ps after global routing. Slew on the scan enable's nets to the gate clones (1,430 pins in r10) is repaired in the tree stage since r12, not yet judged routed.
-- Clock tree: insertion delay 384.4 ps and skew 94.1 ps at SS after the tree of r12 (limits 350 and 80 ps); clock-pin slew at TT 154.6 ps against 60 ps on 2,442 pins in r10, behind gate clones whose registers lie far apart.
+- Clock tree: insertion delay 383.5 ps and skew 92.8 ps at SS after the tree of r13 (limits 350 and 80 ps); clock-pin slew at TT 154.6 ps against 60 ps on 2,442 pins in r10, behind gate clones whose registers lie far apart.
 - Liberty views: `make views-check` on r10 finds the models off the routed macro by up to 260 ps (4,173 faults against 10 ps), cause not yet found.
 - Abutment: no short and no new marker across the seam in r10, but the SRAM halo blockages reached 0.9 um past the die edges (clipped to the core since, not yet run on a new GDS).
 - The whole sign-off run and its record (`runs/signoff.csv`).
@@ -47,7 +47,7 @@ Open (each stands in `signoff/pending` with its figure):
 | outline | about 4 times taller than wide | 138.7 x 548.1 um (3.95) | r10 |
 | pins | links north and south in matched order, APB and scan west | met (own check on the final database) | r10 |
 | budgets | 330 ps north and south, APB 4 ns | SDC holds them; routed output setup -0.145 ns at `in_desc_ready` on the RTL of the freeze; -39.8 ps at `out_valid` after global routing of r12, whose reset copy is split since | r10; r12 |
-| skew, insertion delay | 80 ps, 350 ps | 94.1 ps, 384.4 ps after the tree (own script) | r12 |
+| skew, insertion delay | 80 ps, 350 ps | 92.8 ps, 383.5 ps after the tree (own script; r12: 94.1 ps, 384.4 ps) | r13; r12 |
 | layers | M1 to M7 signal | routing uses M2 to M7 | r10; r12 |
 | IR drop | 2% per rail | VDD 1.01%, VSS 0.79% (sign-off) | r10 |
 | SLVT share | at most 32% of cells | 25.3% of the final netlist's cells (own script) | r10 |
