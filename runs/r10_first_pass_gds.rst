@@ -56,7 +56,7 @@ The whole die is routed, with M3 (pink) the densest layer, as global routing pre
 Sign-off
 --------
 
-The first ``signoff run signoff/mvref.toml --record -j 12`` on the branch's database and GDS (both modes, slow, typical and fast corners) was stopped after 3 h 40 min with 20 checks reported, while the shift mode's constraint audit was still running. We ran it again from the start in the next session, with ``-j 10`` and the pending rows of main (branch ``r10-route``, commit 59d27c4), since the branch still carried the rows of r08 and each check that passes under a stale row fails on it. That run had reported every check but routing and the goals after 4 h 40 min, when this work had to land: the routing check, which runs the router's checker over the die in strips twice (at two tile sizes, so that false markers at the tile edges drop out), was in its second pass. So ``runs/signoff.csv`` is still not recorded.
+The first ``signoff run signoff/mvref.toml --record -j 12`` on the branch's database and GDS (both modes, slow, typical and fast corners) was stopped after 3 h 40 min with 20 checks reported, while the shift mode's constraint audit was still running. We ran it again from the start in the next session, with ``-j 10`` and the pending rows of main (branch ``r10-route``, commit 59d27c4), since the branch still carried the rows of r08 and each check that passes under a stale row fails on it. That run had reported every check but routing and the goals after 5 h, when this work had to land: the routing check, which runs the router's checker over the die in strips at more than one tile size (so that false markers at the tile edges drop out), had finished two passes of about an hour each and was in its third. So ``runs/signoff.csv`` is still not recorded.
 
 .. list-table::
    :header-rows: 1
