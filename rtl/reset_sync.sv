@@ -12,7 +12,9 @@ module reset_sync #(
   logic                   stage2;
   logic [PORT_COPIES-1:0] port_stage;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
+  // Kept, because stage2 and the port copies take the same input, and synthesis otherwise merges
+  // stage2 into a copy, which then also drives the core's reset tree.
+  (* keep *) always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;

@@ -38,4 +38,6 @@ The split halves the reset copy's miss, and setup repair then ends at half of r1
 
 The enables of the context's clock gates are again the worst paths right after the tree, at -418.5 ps here against -274.7 ps in r12. Repair fixes them, but they depend on the gate clones being clocked a leaf level earlier than the registers that drive their enables.
 
+Reading the netlist afterwards showed that synthesis had merged the synchronizer's second stage into a port copy, in r11 to r13 alike, because they take the same input: the north copy of r13 (and the single copy before it) also drove the core's whole reset tree. The synchronizer's stages are now kept, so that each copy drives only its ports. That netlist has not been placed yet.
+
 Not run: global and detailed routing, and the sign-off of this layout. The tree database stays in the build folder for the next session.
