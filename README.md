@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. This README describes the RTL of commit 44e2b66 and the flow of commit 0b14f6b, and its figures come from the runs named beside them, up to commit 5799bf1. Each figure names its run, and `runs/runs.rst` gives each run's commit.
+The design is **not signed off**. This README describes the RTL of commit 00a5ce1 (the RTL of r13 with the reset synchronizer's stages kept apart from the port copies) and the flow of commit 0b14f6b, and its figures come from the runs named beside them, up to commit 00a5ce1. Each figure names its run, and `runs/runs.rst` gives each run's commit.
 
 The first full pass reached GDS in run r10: r08's global-routed database (RTL of the freeze, commit 4a6ed57) through one detailed routing iteration, fill and GDS (`runs/r10_first_pass_gds.rst`). Routing stopped after its first iteration on purpose, so that the layout shows every class of fault at once. The whole `signoff run --record` on it, in both modes, had reported every check but routing and the goals after 5 h, when this work had to land (the routing check was in its third pass over the die), so `runs/signoff.csv` is not yet recorded. Its verdicts are in the record and below.
 
@@ -19,7 +19,7 @@ After the freeze, the RTL was reworked for the timing reports of r08 and r12 (`d
 Closed:
 - Specification, interface note (with the admission rule cycle by cycle), review table (R1 to R13, I5.1 to I5.6, M1 to M7) and test plan.
 - Reference model and the ten generated bench runs, with directed cases D1 to D14, the short-stall run and an admission check that predicts `in_desc_ready` in every cycle; full-size RTL of every unit (LANES = 4).
-- `make test` passes on the RTL and bench of commit 44e2b66: the bench in all ten runs with its admission check, coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and control mutants 20 of 20 (the survivor is reasoned in `doc/testplan.rst`).
+- `make test` passes on the RTL and bench of commits 44e2b66 and 00a5ce1 with the same figures: the bench in all ten runs with its admission check, coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and control mutants 20 of 20 (the survivor is reasoned in `doc/testplan.rst`).
 - Throughput 2.000 cycles per list; latency 23 cycles in every run but one, 24 in the short-stall run (limit 24).
 - In the sign-off run of r10: lock, design, bench, structure, coverage, mutants, gate-level simulation, equivalence of the final netlist with the RTL, RTL against the netlist, crossings, placement, macros, grid, power, IR drop (VDD 1.01%, VSS 0.79%), parasitics, corners, constraints (sdc, constrained, exceptions) in both modes.
 - Own checks on r10: utilization 51.5% and aspect 3.95 (`make floorplan-final`), SLVT 25.3% of the final netlist's cells (`make vt-share`), the scan flush of all nine chains on the final netlist (`make scan-flush`); the four-state reset simulation passes on the current RTL (`make reset-x`).
