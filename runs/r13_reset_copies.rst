@@ -34,7 +34,10 @@ Run r13 takes the RTL of commit 44e2b66, which gives the core's reset one port c
      - 384.4 ps, 94.1 ps
      - 383.5 ps, 92.8 ps
 
-The split halves the reset copy's miss, and setup repair then ends at half of r12's worst slack on a fifth of its endpoints. The tree stage's own report, written after hold repair and legalization, reads much worse than the last row of setup repair, while r12's two figures agreed. Its worst paths run inside the sort, from the state slices' selects to the ranked list, with the capturing register clocked 54 ps earlier than the launching one. We have not yet separated how much of this comes from hold repair and how much from the tree.
+.. image:: r13_placement.png
+   :width: 190
+
+The placement looks as r12's. The split halves the reset copy's miss, and setup repair then ends at half of r12's worst slack on a fifth of its endpoints. The tree stage's own report, written after hold repair and legalization, reads much worse than the last row of setup repair, while r12's two figures agreed. Its worst paths run inside the sort, from the state slices' selects to the ranked list, with the capturing register clocked 54 ps earlier than the launching one. We have not yet separated how much of this comes from hold repair and how much from the tree.
 
 The enables of the context's clock gates are again the worst paths right after the tree, at -418.5 ps here against -274.7 ps in r12. Repair fixes them, but they depend on the gate clones being clocked a leaf level earlier than the registers that drive their enables.
 
