@@ -9,6 +9,26 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
+# Removes a signal net's routed wire; returns 1 when there was one.
+proc destroy_net_wire {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+# The pins that the router's DRT-1231 errors name in its captured output, each once.
+proc access_point_failures {text} {
+  set pins {}
+  foreach {-> pin} [regexp -all -inline {DRT-1231\]\s+Pin (\S+) does not have access point} $text] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 load_stage_corners $build/5_2_route.odb
 set_kit_rc
 set ::clock_tree_built 1
@@ -47,7 +67,21 @@ if {$fix_setup || $fix_hold} {
   if {$fix_setup} {
     repair_timing -setup -setup_margin 0 -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
   }
+  # Only new and resized cells move in legalisation: the cells that the repair left alone are
+  # locked around it, so that their routed nets keep their wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
   set touched 0
@@ -56,20 +90,36 @@ if {$fix_setup || $fix_hold} {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
       foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr touched
-        }
+        incr touched [destroy_net_wire [$iterm getNet]]
       }
     }
   }
   global_route -end_incremental
   set_thread_count $::env(DROUTE_THREADS)
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    {*}[droute_end_iter] \
-    -verbose 1
+
+  # OpenROAD's router can stop with DRT-1231 (a pin without an access point) on a net next to
+  # the changes whose wires were kept. Those nets lose their wires too and the route starts
+  # again, at most ECO_ACCESS_ROUNDS times; the pins come from the router's captured output.
+  for {set round 0} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/5_3_eco_drc.rpt {*}[droute_end_iter] -verbose 1} message]
+    set routed_output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [access_point_failures $routed_output]
+    if {$round >= $::env(ECO_ACCESS_ROUNDS) || [llength $pins] == 0} {
+      utl::error FLW 874 "ECO routing failed: $message"
+    }
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 875 "DRT-1231 names pin $pin, which the database does not hold"
+      }
+      incr touched [destroy_net_wire [$iterm getNet]]
+    }
+    utl::warn FLW 876 "ECO routing stopped on pins without access ([join $pins {, }]); their nets are routed again"
+  }
   utl::info FLW 871 "ECO rerouted $touched net connections"
   connect_supplies
 }

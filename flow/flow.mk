@@ -43,10 +43,10 @@ PLACE_SETTINGS := MVREF_DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAY
 PLACE_REPAIR_SETTINGS := $(PLACE_SETTINGS) RESET_COPY_PORTS SETUP_REPAIR SETUP_MARGIN TNS_END_PERCENT REPAIR_ITERATIONS MAX_REPAIR_UTILIZATION
 ROUTE_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTING_ADJUSTMENT SETUP_REPAIR ROUTE_SETUP_MARGIN REPAIR_ITERATIONS HOLD_MARGIN \
   TNS_END_PERCENT MAX_REPAIR_UTILIZATION ANTENNA_MARGIN
-DETAIL_ROUTE_SETTINGS := $(ROUTE_SETTINGS) DROUTE_THREADS DROUTE_END_ITER ANTENNA_ROUNDS
+DETAIL_ROUTE_SETTINGS := $(ROUTE_SETTINGS) DROUTE_THREADS DROUTE_END_ITER ANTENNA_ROUNDS ROUTE_MALLOC ROUTE_MALLOC_CONF
 SHIFT_HOLD_SETTINGS := MVREF_DONT_USE CLOCK_WIRE_LAYER HOLD_MARGIN MAX_REPAIR_UTILIZATION
 ECO_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS HOLD_MARGIN MAX_REPAIR_UTILIZATION ECO_SETUP_WINDOW \
-  ECO_REPAIR DROUTE_THREADS DROUTE_END_ITER
+  ECO_REPAIR ECO_ACCESS_ROUNDS DROUTE_THREADS DROUTE_END_ITER ROUTE_MALLOC ROUTE_MALLOC_CONF
 CTS_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CLOCK_PORT_BUFFER CTS_BUFFERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
   CLOCK_GATE_GROUP CLOCK_GATE_SPAN CLOCK_GATE_CELL \
   SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT REPAIR_ITERATIONS MAX_REPAIR_UTILIZATION SRAM_MASTER
@@ -73,6 +73,10 @@ endef
 # resident and swapped memory, once a minute, to logs/STAGE.mem (MB): GNU time's peak counts only
 # what was resident, so a stage that swaps shows its real demand in the second file only.
 run_openroad = scripts/memwatch.sh $(LOGS)/$(2).mem /usr/bin/time -f '%e s wall, %M KB peak' -o $(LOGS)/$(2).time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
+
+# The router and the ECO's router run on the allocator that ROUTE_MALLOC names (settings.mk).
+run_routing = test -r $(ROUTE_MALLOC) || { echo "$(2): allocator $(ROUTE_MALLOC) missing (Debian package libjemalloc2)"; exit 1; }; \
+  LD_PRELOAD=$(ROUTE_MALLOC) MALLOC_CONF=$(ROUTE_MALLOC_CONF) $(call run_openroad,$(1),$(2))
 
 RTL_INPUTS = $(MVREF_RTL)/files.f $(VERILOG_FILES)
 
@@ -128,11 +132,11 @@ route: grt
 	$(call run_stage,route,$(STAMPS)/grt flow/common.tcl flow/corners.tcl flow/detail_route.tcl scripts/route_snapshots.sh,$(DETAIL_ROUTE_SETTINGS),\
 	  $(MVREF_BUILD)/5_2_route.odb,\
 	  scripts/route_snapshots.sh $(LOGS)/5_2_route.log $(MVREF_BUILD)/route_snapshots $$$$ & \
-	  $(call run_openroad,detail_route,5_2_route))
+	  $(call run_routing,detail_route,5_2_route))
 
 eco: route
 	$(call run_stage,eco,$(STAMPS)/route flow/common.tcl flow/corners.tcl flow/eco.tcl $(SDC_FILE),$(ECO_SETTINGS),\
-	  $(MVREF_BUILD)/5_3_eco.odb,$(call run_openroad,eco,5_3_eco))
+	  $(MVREF_BUILD)/5_3_eco.odb,$(call run_routing,eco,5_3_eco))
 
 finish: eco
 	$(call run_stage,finish,$(STAMPS)/eco flow/common.tcl flow/finish.tcl,FILL_CELLS,\

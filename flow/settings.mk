@@ -93,6 +93,13 @@ export ANTENNA_MARGIN = 10
 # machine's memory, and r16 swapped another 27 GB. Twelve threads take the cores that nothing else uses during the route and leave
 # three for the sign-off's helpers and the watcher; logs/5_2_route.mem records the demand.
 export DROUTE_THREADS = 12
+# The router and the ECO run on jemalloc instead of glibc's allocator. With glibc, the memory
+# that the tiles of one checkerboard group free stays with the thread's arena, fragmented, so the
+# process kept growing through iteration 0 and never gave memory back (r18: 9 GB at the start of
+# iteration 0, 70.8 GB in iteration 1, a third of it in swap). jemalloc returns freed pages to the
+# system after ROUTE_MALLOC_CONF's decay time. Debian package libjemalloc2.
+export ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+export ROUTE_MALLOC_CONF = background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 # Empty: the router runs until it reports no violation or reaches its own last iteration. A number
 # ends routing after that iteration, as the first full pass did to show every class of layout
 # fault (0 stopped after iteration 0 in r10 and r14).
@@ -105,3 +112,6 @@ export ANTENNA_ROUNDS = 0
 # ps of setup miss that the routed database may still take as an ECO
 export ECO_SETUP_WINDOW = 60
 export ECO_REPAIR = 1
+# Rounds in which the ECO's router may stop on a pin without an access point (DRT-1231) and
+# start again with that pin's net unrouted.
+export ECO_ACCESS_ROUNDS = 3
