@@ -18,6 +18,18 @@ proc destroy_net_wire {net} {
   return 1
 }
 
+# Signal nets with two or more pins and no routed wire.
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # The pins that the router's DRT-1231 errors name in its captured output, each once.
 proc access_point_failures {text} {
   set pins {}
@@ -35,14 +47,17 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
+# PARASITICS of the routed database, extracted in a session of its own (eco_extract.tcl). The
+# repair estimates the nets that it changes from the global route, so that source is set first
+# and the SPEF then replaces its figures for every net. With the SPEF alone, the repair on a
+# small routed block stopped with RSZ-0074 (a net's tree built from its wires, missing a pin)
+# or crashed.
+estimate_parasitics -global_routing
 read_spef -corner slow $build/5_3_eco_before.spef
 read_spef -corner fast $build/5_3_eco_before.spef
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+# worst_slack_cmd gives seconds; the window and the messages are in the SDC's unit, ps.
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 870 "before the ECO: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
 
 # Setup is repaired here only within a small window: larger misses go back to the RTL or to the
@@ -96,6 +111,9 @@ if {$fix_setup || $fix_hold} {
   }
   global_route -end_incremental
   set_thread_count $::env(DROUTE_THREADS)
+  # The repair itself leaves the nets that it changed without wires, so the count of nets
+  # without a wire, not that of the wires destroyed here, says what the router routes anew.
+  utl::info FLW 877 "[unwired_nets] signal nets without a wire before the ECO's route ($touched wires destroyed for changed cells)"
 
   # OpenROAD's router can stop with DRT-1231 (a pin without an access point) on a net next to
   # the changes whose wires were kept. Those nets lose their wires too and the route starts
@@ -120,7 +138,7 @@ if {$fix_setup || $fix_hold} {
     }
     utl::warn FLW 876 "ECO routing stopped on pins without access ([join $pins {, }]); their nets are routed again"
   }
-  utl::info FLW 871 "ECO rerouted $touched net connections"
+  utl::info FLW 871 "ECO route done, [unwired_nets] signal nets left without a wire"
   connect_supplies
 }
 

@@ -134,9 +134,10 @@ route: grt
 	  scripts/route_snapshots.sh $(LOGS)/5_2_route.log $(MVREF_BUILD)/route_snapshots $$$$ & \
 	  $(call run_routing,detail_route,5_2_route))
 
+# The extraction runs in a session of its own (flow/eco_extract.tcl says why).
 eco: route
-	$(call run_stage,eco,$(STAMPS)/route flow/common.tcl flow/corners.tcl flow/eco.tcl $(SDC_FILE),$(ECO_SETTINGS),\
-	  $(MVREF_BUILD)/5_3_eco.odb,$(call run_routing,eco,5_3_eco))
+	$(call run_stage,eco,$(STAMPS)/route flow/common.tcl flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl $(SDC_FILE),$(ECO_SETTINGS),\
+	  $(MVREF_BUILD)/5_3_eco.odb,$(call run_openroad,eco_extract,5_3_eco_extract) && $(call run_routing,eco,5_3_eco))
 
 finish: eco
 	$(call run_stage,finish,$(STAMPS)/eco flow/common.tcl flow/finish.tcl,FILL_CELLS,\

@@ -123,6 +123,7 @@ The LEF and SDC checks were seen to fail on bad inputs: a LEF with one pin on M3
 
 - `signoff` (the project's sign-off command, installed on the machine), which judges the bench, coverage, mutants, constraints and, once a routed database exists, the layout. Only `SIGNOFF PASS` is signed off.
 - Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), KLayout for the GDS, Python 3 with pytest, and a Python with the `klayout` module (`PYTHON_EXE`) for `make abutment`.
+- jemalloc (Debian package `libjemalloc2`), which the detailed route and the ECO load in place of glibc's allocator (`ROUTE_MALLOC` in `flow/settings.mk`); those stages stop with a message naming the package when it is missing.
 
 ## Use
 
