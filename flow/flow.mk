@@ -46,7 +46,7 @@ ROUTE_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER
 DETAIL_ROUTE_SETTINGS := $(ROUTE_SETTINGS) DROUTE_THREADS DROUTE_END_ITER ANTENNA_ROUNDS ROUTE_MALLOC ROUTE_MALLOC_CONF
 SHIFT_HOLD_SETTINGS := MVREF_DONT_USE CLOCK_WIRE_LAYER HOLD_MARGIN MAX_REPAIR_UTILIZATION
 ECO_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS HOLD_MARGIN MAX_REPAIR_UTILIZATION ECO_SETUP_WINDOW \
-  ECO_REPAIR ECO_ACCESS_ROUNDS DROUTE_THREADS DROUTE_END_ITER ROUTE_MALLOC ROUTE_MALLOC_CONF
+  ECO_REPAIR ECO_ROUNDS ECO_ACCESS_ROUNDS DROUTE_THREADS DROUTE_END_ITER ROUTE_MALLOC ROUTE_MALLOC_CONF
 CTS_SETTINGS := MVREF_DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_ROOT_BUFFER CLOCK_PORT_BUFFER CTS_BUFFERS CLOCK_LAYERS CLOCK_WIRE_LAYER \
   CLOCK_GATE_GROUP CLOCK_GATE_SPAN CLOCK_GATE_CELL \
   SETUP_REPAIR SETUP_MARGIN HOLD_MARGIN TNS_END_PERCENT REPAIR_ITERATIONS MAX_REPAIR_UTILIZATION SRAM_MASTER
@@ -134,10 +134,30 @@ route: grt
 	  scripts/route_snapshots.sh $(LOGS)/5_2_route.log $(MVREF_BUILD)/route_snapshots $$$$ & \
 	  $(call run_routing,detail_route,5_2_route))
 
-# The extraction runs in a session of its own (flow/eco_extract.tcl says why).
+# The timing ECO runs in rounds. Each round extracts the database in a session of its own
+# (flow/eco_extract.tcl says why), then repairs and routes (flow/eco.tcl). The rounds end when one
+# finds nothing to repair or after ECO_ROUNDS repairs; a last session then only reports the
+# extracted slack of the final database. Round N reads 5_3_eco_N.odb, 5_3_eco_0.odb being the route.
+ECO_ROUND_FILES = $(MVREF_BUILD)/5_3_eco_$$round
+ECO_COMMAND = if [ "$(ECO_REPAIR)" = 0 ]; then \
+    echo "eco: repairs off (ECO_REPAIR = 0), the routed database is taken unchanged"; \
+    cp $(MVREF_BUILD)/5_2_route.odb $(MVREF_BUILD)/5_3_eco.odb; \
+  else \
+    rm -f $(MVREF_BUILD)/5_3_eco_*; \
+    cp $(MVREF_BUILD)/5_2_route.odb $(MVREF_BUILD)/5_3_eco_0.odb; \
+    for round in $$(seq 0 $(ECO_ROUNDS)); do \
+      export ECO_INPUT=$(ECO_ROUND_FILES).odb ECO_SPEF=$(ECO_ROUND_FILES).spef ECO_STATUS=$(ECO_ROUND_FILES).status \
+        ECO_OUTPUT=$(MVREF_BUILD)/5_3_eco_$$((round + 1)).odb ECO_REPORT_ONLY=$$([ $$round -lt $(ECO_ROUNDS) ] && echo 0 || echo 1); \
+      $(call run_openroad,eco_extract,5_3_eco_extract_$$round); \
+      $(call run_routing,eco,5_3_eco_$$round); \
+      status=$$(cat $$ECO_STATUS); \
+      echo "eco: round $$round $$status"; \
+      if [ "$$status" != repaired ]; then cp $$ECO_INPUT $(MVREF_BUILD)/5_3_eco.odb; break; fi; \
+    done; \
+  fi
 eco: route
 	$(call run_stage,eco,$(STAMPS)/route flow/common.tcl flow/corners.tcl flow/eco_extract.tcl flow/eco.tcl $(SDC_FILE),$(ECO_SETTINGS),\
-	  $(MVREF_BUILD)/5_3_eco.odb,$(call run_openroad,eco_extract,5_3_eco_extract) && $(call run_routing,eco,5_3_eco))
+	  $(MVREF_BUILD)/5_3_eco.odb,$(ECO_COMMAND))
 
 finish: eco
 	$(call run_stage,finish,$(STAMPS)/eco flow/common.tcl flow/finish.tcl,FILL_CELLS,\

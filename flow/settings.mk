@@ -112,6 +112,10 @@ export ANTENNA_ROUNDS = 0
 # ps of setup miss that the routed database may still take as an ECO
 export ECO_SETUP_WINDOW = 60
 export ECO_REPAIR = 1
+# Rounds of repair and route, each judged on the extraction of the round before: the repair
+# estimates the nets that it changes from the global route, so one round can leave a miss that
+# only the next extraction shows.
+export ECO_ROUNDS = 2
 # Rounds in which the ECO's router may stop on a pin without an access point (DRT-1231) and
 # start again with that pin's net unrouted.
 export ECO_ACCESS_ROUNDS = 3
