@@ -138,18 +138,28 @@ route: grt
 # (flow/eco_extract.tcl says why), then repairs and routes (flow/eco.tcl). The rounds end when one
 # finds nothing to repair or after ECO_ROUNDS repairs; a last session then only reports the
 # extracted slack of the final database. Round N reads 5_3_eco_N.odb, 5_3_eco_0.odb being the route.
+# A round takes about as long as the route's first iterations, so a stopped ECO keeps its finished
+# rounds: 5_3_eco.key holds the stage's digest, and a round whose status file exists under the
+# same key is not run again. Any other digest removes every round's files first.
 ECO_ROUND_FILES = $(MVREF_BUILD)/5_3_eco_$$round
 ECO_COMMAND = if [ "$(ECO_REPAIR)" = 0 ]; then \
     echo "eco: repairs off (ECO_REPAIR = 0), the routed database is taken unchanged"; \
     cp $(MVREF_BUILD)/5_2_route.odb $(MVREF_BUILD)/5_3_eco.odb; \
   else \
-    rm -f $(MVREF_BUILD)/5_3_eco_*; \
-    cp $(MVREF_BUILD)/5_2_route.odb $(MVREF_BUILD)/5_3_eco_0.odb; \
+    if [ "$$(cat $(MVREF_BUILD)/5_3_eco.key 2>/dev/null)" != "$$digest" ]; then \
+      rm -f $(MVREF_BUILD)/5_3_eco_*; \
+      cp $(MVREF_BUILD)/5_2_route.odb $(MVREF_BUILD)/5_3_eco_0.odb; \
+      echo "$$digest" > $(MVREF_BUILD)/5_3_eco.key; \
+    fi; \
     for round in $$(seq 0 $(ECO_ROUNDS)); do \
       export ECO_INPUT=$(ECO_ROUND_FILES).odb ECO_SPEF=$(ECO_ROUND_FILES).spef ECO_STATUS=$(ECO_ROUND_FILES).status \
         ECO_OUTPUT=$(MVREF_BUILD)/5_3_eco_$$((round + 1)).odb ECO_REPORT_ONLY=$$([ $$round -lt $(ECO_ROUNDS) ] && echo 0 || echo 1); \
-      $(call run_openroad,eco_extract,5_3_eco_extract_$$round); \
-      $(call run_routing,eco,5_3_eco_$$round); \
+      if [ -f $$ECO_STATUS ]; then \
+        echo "eco: round $$round kept from an earlier run of this stage"; \
+      else \
+        $(call run_openroad,eco_extract,5_3_eco_extract_$$round); \
+        $(call run_routing,eco,5_3_eco_$$round); \
+      fi; \
       status=$$(cat $$ECO_STATUS); \
       echo "eco: round $$round $$status"; \
       if [ "$$status" != repaired ]; then cp $$ECO_INPUT $(MVREF_BUILD)/5_3_eco.odb; break; fi; \
