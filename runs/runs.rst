@@ -196,3 +196,23 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - router markers 64,115 and 10,777 after its first two iterations
      - 212,716 cells synthesized; 35,349 placed, 51%; 37,123 after global routing, 53%
      - ``r18_closing.rst``
+   * - r19
+     - 6209cb3 (RTL), flow of 099a660, ECO of a3bab1a
+     - detailed routing complete; lost with the machine in the first ECO round
+     - -0.002 placed; -0.010 after the tree; -0.004 after global routing; -0.025 routed and extracted (flow's extraction)
+     - -0.005 placed; -0.046 after the tree; -0.018 after global routing; -1.341 routed and extracted
+     - +0.005 at FF after global routing; -0.0025 routed and extracted
+     - 0 on every layer (M3 67.5%)
+     - router: 0 markers after six iterations (75 min); sign-off's routing, drc and lvs not run
+     - 37,125 um2 after global routing, 53%; 224,332 cells
+     - ``r19_closing.rst``
+   * - r20
+     - 6209cb3 (RTL), flow of a3bab1a
+     - detailed routing complete; ECO round 0 routing its repairs when recorded
+     - -0.002 placed; -0.010 after the tree; -0.0008 after global routing; -0.029 routed and extracted before the ECO (flow's extraction)
+     - -0.005 placed; -0.046 after the tree; -0.0008 after global routing; -1.878 routed and extracted
+     - +0.005 at FF after global routing (582, 176 in shift and 92 buffers); -0.0089 routed and extracted
+     - 0 on every layer (M3 67.5%)
+     - router: 0 markers after six iterations (85 min); sign-off's routing, drc and lvs not run
+     - 37,126 um2 after global routing, 53%
+     - ``r20_closing.rst``

@@ -4,13 +4,13 @@ mvref is the reference motion-vector candidate evaluator of an AV1 encoder, hard
 
 ![Run r14 after routing and fill: SRAM band at the top, logic below](runs/r14_final.png)
 
-The picture is run r14 after detailed routing and fill, the last routed layout: the four SRAMs in the band below the north edge, the logic in a tall outline of 137.5 x 543.5 um, M3 (pink) the densest layer. The closing run r18 has the same plan in a die of 134.460 x 530.820 um.
+The picture is run r14 after detailed routing and fill, the last routed layout: the four SRAMs in the band below the north edge, the logic in a tall outline of 137.5 x 543.5 um, M3 (pink) the densest layer. The closing run r20 has the same plan in a die of 134.460 x 530.820 um; its final picture comes with its final database.
 
 The specification is `doc/plan.rst` (function, architecture, memories, clocks, budgets, floorplan, clock tree) with `doc/interface.rst` (ports, beats, registers, commit, resets, ordering). `doc/design_review.rst` keeps the review table and `doc/testplan.rst` the bench runs.
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is that of run r14 (RTL of commit 00a5ce1, flow of commit 0530f3c), whose route stopped after the router's first iteration on purpose and whose ECO made no repairs; its verdicts are below. The closing run r18 takes the RTL of commit 6209cb3 through the flow of commit 01304c9 from an empty build folder. It passed global routing with no overflow, setup within 0.16 ps and hold +5.00 ps; its second detailed route repeated the first exactly (64,115 markers after iteration 0, 10,777 after iteration 1) and was stopped with the session in iteration 2, with the snapshot after iteration 1 kept in its build folder. The rest of the route, the ECO and the sign-off are the next work (section Closing run r18). Figures come from r14 (`runs/r14_first_pass.rst`) unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The last whole sign-off run is that of run r14 (RTL of commit 00a5ce1, flow of commit 0530f3c), whose route stopped after the router's first iteration on purpose and whose ECO made no repairs; its verdicts are below. The closing run r20 (section Closing run r20) takes the RTL of commit 6209cb3 through the flow of commit a3bab1a from an empty build folder. Its detailed route is complete: the router reports no violation after six iterations (85 min at twelve threads), as r19's did before it. Extracted after routing, setup misses by 28.68 ps at SS and hold by 8.89 ps at FF; the ECO's first round repaired both on the estimate and was routing its changes when this README was written. The sign-off has not yet run on a complete route. Figures come from r14 (`runs/r14_first_pass.rst`) unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
 The whole `signoff run signoff/mvref.toml --record -j 14` on the GDS of r14, in both modes at the slow, typical and fast corners, completed in 2 h 39 min with `SIGNOFF FAIL`. `runs/signoff.csv` is recorded from it. Since then the locked limits changed at the RTL freeze (planned size 200,000 cells, die area goal 72,400 um2), and single checks were run again on newer databases with `--only`: size passes on r16's synthesis (195,084 logic cells against 300,000), and crossings and the RTL check pass on r16's placed netlist, so their pending rows are gone. The verdicts of the whole r14 run (`runs/r14_signoff.txt`):
 
@@ -38,51 +38,51 @@ Closed:
 - Size: 195,084 logic cells in r16's synthesis against the 300,000 that the size check allows for the planned 200,000 (`doc/plan.rst`, section Size).
 - Crossings and the RTL check on r16's placed netlist.
 - Own checks on r14's final database, run after its record: hand-off views built by `make views` with the models within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`), the LEF checked against the GDS and the hand-off SDCs against the source SDCs; scan flush in Verilator (9 min 15 s); abutment of a copy and its mirror image (no short, no marker in the pair that neither copy has alone, 13 min); utilization and outline (`make floorplan-final`) and SLVT 25.2% (`make vt-share`).
-- Clock tree of r18 after the tree stage, on estimated wires: insertion delay 348.5 ps and skew 65.5 ps against 350 ps and 80 ps (`make clock-report`). It has yet to hold once routed and extracted.
-- Outline of r18: die 134.460 x 530.820 um (71,373 um2, under the die area goal of 72,400 um2), width aligned to the M5 tracks for the mirrored copy; global routing with no overflow, setup -0.16 ps and hold +5.00 ps.
-- The flow repeats exactly: r18 gave r17's figures to the picosecond at every stage that both reached, on another machine.
-- A stopped detailed route resumes from its last complete iteration (commit b7211bb, `runs/r18_closing.rst`, section Snapshots and resumption).
+- Clock skew routed and extracted: 74.0 ps against 80 ps on r20's routed database before the ECO (`make clock-report` with the ECO's extraction; r14 read 89.0 ps). The tree on M6 and M7 kept its shape: 65.5 ps after the tree stage.
+- Outline of r18 to r20: die 134.460 x 530.820 um (71,373 um2, under the die area goal of 72,400 um2), width aligned to the M5 tracks for the mirrored copy; global routing with no overflow (r20: setup -0.81 ps, hold +5.02 ps).
+- The flow repeats exactly through the shift-mode hold stage: r17 to r20 gave the same figures to the picosecond there, on three machines. Global routing does not (next list).
+- Detailed routing to completion: r19 and r20 each end with no router violation after six iterations (r20: 64,016, 11,040, 8,263, 335, 16 and 0 markers; 85 min at twelve threads on jemalloc).
+- A stopped detailed route resumes from its last complete iteration (commit b7211bb, `runs/r18_closing.rst`, section Snapshots and resumption), and a stopped ECO keeps its finished rounds (commit 1ca4047).
 
 Open (each stands in `signoff/pending` with its figure):
-- Routing, DRC and LVS: r14's route stopped after one iteration on purpose. r16 and r18 route to the end and neither has finished (section Closing run r18).
-- Router memory: the route needs up to 70.8 GB (37.4 GB resident and 33.5 GB swapped, r18) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back; it runs from swap, bound by paging.
-- Timing after routing: r14 missed setup by 41.9 ps at SS, hold by 8.6 ps at FF and shift-mode hold by 43.2 ps at SS, with the ECO's repairs off. The cause of the setup loss is the scatter of extracted against estimated net capacitance (`runs/r16_closing.rst`); the closing run's ECO repairs on extracted parasitics.
+- Routing, DRC and LVS: the router reports r20's route clean, but the sign-off's routing, drc and lvs checks have not run on a complete route (r14's route stopped after one iteration on purpose). A routing check on r20's routed database, started beside the ECO, was stopped when the two ran the machine out of memory (section Closing run r20).
+- Router memory: with jemalloc the route peaks at 49.0 GB resident with up to 18.2 GB swapped (r20; r18 on glibc's allocator: 70.8 GB with 33.5 GB swapped) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. The ECO's route visits every tile as well (43 GB in its first iteration), so nothing else heavy may run beside it.
+- Global routing does not repeat: on the same database r18, r19 and r20 ended its repair at -0.16, -3.68 and -0.81 ps, from first routes whose layer usage already differed (`runs/r20_closing.rst`).
+- Timing after routing: r20's routed database, extracted, misses setup by 28.68 ps at SS (239 endpoints, TNS -1,878 ps, in the sort and the stacks) and hold by 8.89 ps at FF (101 endpoints). The cause of the setup loss is the scatter of extracted against estimated net capacitance (`runs/r16_closing.rst`). The ECO's first round repaired both on the estimate (103 hold buffers, 50 buffers and 107 cells resized for setup); its effect shows in the next round's extraction, which had not run when this README was written. Shift-mode hold and the sign-off's own slack are not yet measured on r20.
 - Electrical: r14's slew misses came from one tie net of 74 loads, which the flow splits since; not yet confirmed on a routed database.
-- Clock tree routed and extracted: r14 read 369.6 ps and 89.0 ps; r18's routed figures are still to come.
+- Clock insertion delay routed and extracted: 353.9 ps against 350 ps (r20 before the ECO; 348.5 ps after the tree stage on estimated wires).
 - CI takes 28.6 minutes (1,716 s at its last landing) against its 20-minute aim. The flow through global placement sets that time: synthesis about 10 minutes, of which ABC's mapping is 9, the power grid 3 and global placement 9 on eight threads (r16's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
-- `make signoff` from a clean checkout does not fit six hours, nor one working session. In r18 the stages to global routing took 1 h 39 min (synthesis 9 min, placement 16 min, the tree with repair 26 min, global routing with repair 42 min); the router's first two iterations took 1 h 41 min at twelve threads and its third about half an hour more, each rerouting every net, before the iterations that work only around markers; r14's whole sign-off took 2 h 39 min on 14 cores, most of it the routing check. The own checks run beside the sign-off. A stopped route now resumes from its last snapshot, so the route can span sessions when the build folder survives.
+- `make signoff` from a clean checkout does not fit six hours, nor one working session. In r20 the stages to global routing took 1 h 38 min (synthesis 10 min, placement 15 min, the tree with repair 24 min, global routing with repair 43 min), the detailed route 85 min, and each ECO round about an hour (extraction 2 min, repair 20 min, and a route of the changes that visits every tile, 21 min for its first iteration alone); r14's whole sign-off took 2 h 39 min on 14 cores, most of it the routing check. The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives.
 
-## Closing run r18
+## Closing run r20
 
-Run r18 (`runs/r18_closing.rst`) takes the RTL of commit 6209cb3 through the flow of commit 01304c9 from an empty build folder: r16's flow (the outline sized for the die area goal, the tree on M6 and M7, global routing budgets that move wires off M2 and M3, routing to the end, the ECO's repairs on), with the router at twelve threads and each stage's memory logged once a minute. The RTL differs from r16's only in the APB error response at the release of `presetn` (commit 0995437). r16's record is `runs/r16_closing.rst`; r17, the same run as r18 on the machine before, was lost with that machine at global routing.
+Run r20 (`runs/r20_closing.rst`) takes the RTL of commit 6209cb3 through the flow of commit a3bab1a from an empty build folder. It repeats run r19 (`runs/r19_closing.rst`), whose route was complete and whose build folder was lost with its machine during the first ECO round. The flow to the route is r18's with the router and the ECO on jemalloc; the ECO repairs on the extraction of the routed database, in rounds, each judged on the extraction of the round before. r18's record is `runs/r18_closing.rst`.
 
-| stage | r14 | r16 | r18 |
-|---|---|---|---|
-| die | 137.484 x 543.510 um | 134.244 x 530.280 um | 134.460 x 530.820 um |
-| setup, TNS placed (SS) | -0.2 ps, -0.23 ps | -35.2 ps, -182.4 ps | -1.82 ps, -5.06 ps |
-| setup, TNS, hold after the tree | -18.1 ps, -58.6 ps, +3.2 ps | -15.1 ps, -53.9 ps, +3.7 ps | -10.05 ps, -46.35 ps, +4.04 ps |
-| insertion delay, skew after the tree (estimated) | 369.1 ps, 68.8 ps | 349.3 ps, 79.4 ps | 348.5 ps, 65.5 ps |
-| setup, TNS, hold after global routing (flow's estimate) | -1.15 ps, -2.06 ps, +5.05 ps | -3.27 ps, -10.17 ps, +4.85 ps | -0.16 ps, -0.32 ps, +5.00 ps |
-| M2, M3 usage of the global route | 46.4%, 51.3% | 53.3%, 68.4% (smaller budget) | 51.4%, 67.5% |
-| detailed routing, iteration 0 | 84,803 markers, 45.6 min | 63,350 markers, 35.6 min | 64,115 markers, 31.6 min |
-| iterations 1 and 2 | not run (stopped on purpose) | 10,474 in 64.3 min, 7,230 in 30.7 min | 10,777 in 63.1 min (second attempt 58.5 min); iteration 2 not finished |
-| router's memory | 47.7 GB resident | 47.8 GB resident, 27 GB swapped | up to 70.8 GB (37.4 resident, 33.5 swapped) |
+| stage | r14 | r18 | r19 | r20 |
+|---|---|---|---|---|
+| setup, TNS placed (SS) | -0.2 ps, -0.23 ps | -1.82 ps, -5.06 ps | -1.82 ps, -5.06 ps | -1.82 ps, -5.06 ps |
+| setup, TNS, hold after the tree | -18.1 ps, -58.6 ps, +3.2 ps | -10.05 ps, -46.35 ps, +4.04 ps | the same | the same |
+| setup, TNS, hold after global routing (flow's estimate) | -1.15 ps, -2.06 ps, +5.05 ps | -0.16 ps, -0.32 ps, +5.00 ps | -3.68 ps, -18.34 ps, +5.01 ps | -0.81 ps, -0.84 ps, +5.02 ps |
+| detailed routing | stopped after iteration 0 (84,803 markers) | stopped in iteration 2 | 0 markers after 6 iterations, 75 min | 0 markers after 6 iterations, 85 min |
+| router's memory | 47.7 GB resident | 70.8 GB (33.5 swapped) | 47.8 GB resident, 18.6 swapped | 49.0 GB resident, 18.2 swapped |
+| setup, hold routed and extracted (flow's extraction) | -41.9 ps, -8.6 ps (sign-off) | - | -25.02 ps, -2.47 ps | -28.68 ps, -8.89 ps |
+| insertion delay, skew routed and extracted | 369.6 ps, 89.0 ps | - | - | 353.9 ps, 74.0 ps (before the ECO) |
 
-The first route of r18 was stopped about 1 h 55 min in, during its third iteration, by a `pkill -f` meant for a try on the kit's gcd design that matched the router's command line too; with no checkpoint, all of it was lost. The flow has since written a snapshot after every router iteration and resumes from the last complete one (`runs/r18_closing.rst`), and the second route of r18 began from the same global route with snapshots on. It repeated the first attempt exactly through iteration 1 (10,777 markers, 58.5 min) and was stopped with the session in iteration 2; its snapshot after iteration 1 is kept in its build folder, and `make gds` there goes on from it.
+The first ECO attempt of r20 was killed by the kernel out of memory in its route, because a sign-off routing check on the routed database had been started beside it; the ECO was started again alone, and its first round repeated the first attempt's repair move for move. The rounds after the first, the final database, the GDS and the sign-off are the next work; the build folder keeps the route and the finished ECO rounds.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.943 ns at SS, hold at SS and FF | routed, ECO off: setup -41.9 ps at SS, hold -8.6 ps at FF (sign-off, r14); after global routing: setup -0.16 ps, hold +5.00 ps (flow, r18) | r14, r18 |
+| clock | 0.943 ns at SS, hold at SS and FF | routed, ECO off: setup -41.9 ps at SS, hold -8.6 ps at FF (sign-off, r14); routed and extracted before the ECO: setup -28.68 ps, hold -8.89 ps (flow, r20); after global routing: setup -0.81 ps, hold +5.02 ps (flow, r20) | r14, r20 |
 | throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, r14 sign-off |
 | latency | at most 24 cycles | 23 in the workload, 24 at worst (short-stall run) | bench, 44e2b66 |
 | cells | about 50,000 in the specification; 200,000 planned at the RTL freeze (size check: 300,000) | 195,084 logic cells (sign-off's size check); 212,159 cells in all (synthesis) | r16 |
-| utilization | 52% | 53% after global routing (37,123 um2 with the SRAMs); 50.3% routed in r14 | r18, r14 |
-| outline | about 4 times taller than wide; die area at most 72,400 um2 | die 134.460 x 530.820 um (3.95), 71,373 um2 | r18 |
+| utilization | 52% | 53% after global routing (37,126 um2 with the SRAMs); 50.3% routed in r14 | r20, r14 |
+| outline | about 4 times taller than wide; die area at most 72,400 um2 | die 134.460 x 530.820 um (3.95), 71,373 um2 | r18 to r20 |
 | pins | links north and south in matched order, APB and scan west | met on the final database (own check) | r14 |
 | budgets | 330 ps north and south, APB 4 ns | held by the SDC; none of the 201 setup misses of r14 at SS starts or ends at a port | r14 |
-| skew, insertion delay | 80 ps, 350 ps | 65.5 ps, 348.5 ps after the tree with estimated wires (r18); 89.0 ps, 369.6 ps routed and extracted (r14) (own script) | r18, r14 |
+| skew, insertion delay | 80 ps, 350 ps | 74.0 ps, 353.9 ps routed and extracted before the ECO (r20); 65.5 ps, 348.5 ps after the tree with estimated wires (r18 to r20); 89.0 ps, 369.6 ps routed and extracted (r14) (own script) | r20, r14 |
 | layers | M1 to M7 signal | routing uses M2 to M7 | r14 |
 | IR drop | 2% per rail | 0.97% (6.8 mV) at TT (sign-off) | r14 |
 | SLVT share | at most 32% of cells | 25.2% of the final netlist's cells (own script) | r14 |
