@@ -169,3 +169,10 @@ The launch register's clock arrives 75.1 ps after the capture register's (56.0 p
 Repair in round 0: 103 hold buffers; for setup, 50 buffers, 107 cells resized (44 larger, 63 to a faster threshold), pins swapped on 14 cells, one cell cloned and 5 buffers removed, after which the repair's own estimate read +0.106 ps with no failing endpoint. 649 signal nets were left without a wire for the router.
 
 The ECO's route is not local: OpenROAD's router visits every tile in its first iteration, even with every other net routed. That iteration took 21 minutes and up to 43.7 GB and left 1,814 markers, which the following iterations work down.
+
+The route of round 0 stopped in its third iteration (87 markers after the second) with DRT-1231 on ``g_lane[3].u_cost_lane/candidate[59]$_SDFF_PN1_/SI``, a scan input of a cell that the repair did not change. The ECO's restart path ran for the first time on mvref: that pin's net lost its wire and the route began again, and a route's restart visits every tile again (1,898 markers after its first iteration, 21 minutes). Whether the pin has an access point once its net is rerouted, or a new neighbor from the repair blocks it, was not determined.
+
+State at the end of this record
+-------------------------------
+
+The session ended with round 0's second route in its second iteration. No ECO round had finished, so ``5_3_eco.key`` (commit 1ca4047) keeps nothing yet, and the next ``make gds`` in this build folder starts the ECO again from the routed database, which it keeps with the route's stamp. Not yet run on r20: the rounds after round 0, finish and GDS, the sign-off, ``make views``, the abutment check and the scan flush on the final netlist.
