@@ -170,9 +170,9 @@ Repair in round 0: 103 hold buffers; for setup, 50 buffers, 107 cells resized (4
 
 The ECO's route is not local: OpenROAD's router visits every tile in its first iteration, even with every other net routed. That iteration took 21 minutes and up to 43.7 GB and left 1,814 markers, which the following iterations work down.
 
-The route of round 0 stopped in its third iteration (87 markers after the second) with DRT-1231 on ``g_lane[3].u_cost_lane/candidate[59]$_SDFF_PN1_/SI``, a scan input of a cell that the repair did not change. The ECO's restart path ran for the first time on mvref: that pin's net lost its wire and the route began again, and a route's restart visits every tile again (1,898 markers after its first iteration, 21 minutes). Whether the pin has an access point once its net is rerouted, or a new neighbor from the repair blocks it, was not determined.
+The route of round 0 stopped in its third iteration (87 markers after the second) with DRT-1231 on ``g_lane[3].u_cost_lane/candidate[59]$_SDFF_PN1_/SI``, a scan input of a cell that the repair did not change. The ECO's restart path ran for the first time on mvref: that pin's net lost its wire and the route began again, and a route's restart visits every tile again (1,898 markers after its first iteration, 21 minutes). The second route reached 1,898 and then 169 markers and stopped in its third iteration again, with DRT-1231 on another pin, ``u_tscale/g_stage3[2].g_reference[5].col_words[24]$_DFF_P_/D``, which the repair had not changed either, and the route began a third time. The error moves from pin to pin, so restarting with one more net unrouted does not converge on this design at about 45 minutes a restart; why the router loses an access point that the full route had found was not determined.
 
 State at the end of this record
 -------------------------------
 
-The session ended with round 0's second route in its second iteration. No ECO round had finished, so ``5_3_eco.key`` (commit 1ca4047) keeps nothing yet, and the next ``make gds`` in this build folder starts the ECO again from the routed database, which it keeps with the route's stamp. Not yet run on r20: the rounds after round 0, finish and GDS, the sign-off, ``make views``, the abutment check and the scan flush on the final netlist.
+The session ended with round 0's third route in its first iteration. No ECO round had finished, so ``5_3_eco.key`` (commit 1ca4047) keeps nothing yet, and the next ``make gds`` in this build folder starts the ECO again from the routed database, which it keeps with the route's stamp. Not yet run on r20: the rounds after round 0, finish and GDS, the sign-off, ``make views``, the abutment check and the scan flush on the final netlist.

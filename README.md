@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run is that of run r14 (RTL of commit 00a5ce1, flow of commit 0530f3c), whose route stopped after the router's first iteration on purpose and whose ECO made no repairs; its verdicts are below. The closing run r20 (section Closing run r20) takes the RTL of commit 6209cb3 through the flow of commit a3bab1a from an empty build folder. Its detailed route is complete: the router reports no violation after six iterations (85 min at twelve threads), as r19's did before it. Extracted after routing, setup misses by 28.68 ps at SS and hold by 8.89 ps at FF; the ECO's first round repaired both on the estimate and was routing its changes when the session ended, its route started a second time after the router met a pin without an access point (DRT-1231). The sign-off has not yet run on a complete route. Figures come from r14 (`runs/r14_first_pass.rst`) unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The last whole sign-off run is that of run r14 (RTL of commit 00a5ce1, flow of commit 0530f3c), whose route stopped after the router's first iteration on purpose and whose ECO made no repairs; its verdicts are below. The closing run r20 (section Closing run r20) takes the RTL of commit 6209cb3 through the flow of commit a3bab1a from an empty build folder. Its detailed route is complete: the router reports no violation after six iterations (85 min at twelve threads), as r19's did before it. Extracted after routing, setup misses by 28.68 ps at SS and hold by 8.89 ps at FF; the ECO's first round repaired both on the estimate and was routing its changes when the session ended, its route restarted twice after the router met a pin without an access point (DRT-1231), each time on another pin that the repair had not changed. The sign-off has not yet run on a complete route. Figures come from r14 (`runs/r14_first_pass.rst`) unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
 The whole `signoff run signoff/mvref.toml --record -j 14` on the GDS of r14, in both modes at the slow, typical and fast corners, completed in 2 h 39 min with `SIGNOFF FAIL`. `runs/signoff.csv` is recorded from it. Since then the locked limits changed at the RTL freeze (planned size 200,000 cells, die area goal 72,400 um2), and single checks were run again on newer databases with `--only`: size passes on r16's synthesis (195,084 logic cells against 300,000), and crossings and the RTL check pass on r16's placed netlist, so their pending rows are gone. The verdicts of the whole r14 run (`runs/r14_signoff.txt`):
 
