@@ -40,7 +40,7 @@ Closed:
 - Own checks on r14's final database, run after its record: hand-off views built by `make views` with the models within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`), the LEF checked against the GDS and the hand-off SDCs against the source SDCs; scan flush in Verilator (9 min 15 s); abutment of a copy and its mirror image (no short, no marker in the pair that neither copy has alone, 13 min); utilization and outline (`make floorplan-final`) and SLVT 25.2% (`make vt-share`).
 - Clock skew routed and extracted: 74.0 ps against 80 ps on r20's routed database before the ECO (`make clock-report` with the ECO's extraction; r14 read 89.0 ps). The tree on M6 and M7 kept its shape: 65.5 ps after the tree stage.
 - Outline of r18 to r20: die 134.460 x 530.820 um (71,373 um2, under the die area goal of 72,400 um2), width aligned to the M5 tracks for the mirrored copy; global routing with no overflow (r20: setup -0.81 ps, hold +5.02 ps).
-- The flow repeats exactly through the shift-mode hold stage: r17 to r20 gave the same figures to the picosecond there, on three machines. Global routing does not (next list).
+- The flow repeats exactly through the shift-mode hold stage: r17 to r20 gave the same figures to the picosecond there, each on a machine of its own. Global routing does not (next list).
 - Detailed routing to completion: r19 and r20 each end with no router violation after six iterations (r20: 64,016, 11,040, 8,263, 335, 16 and 0 markers; 85 min at twelve threads on jemalloc).
 - A stopped detailed route resumes from its last complete iteration (commit b7211bb, `runs/r18_closing.rst`, section Snapshots and resumption), and a stopped ECO keeps its finished rounds (commit 1ca4047).
 
@@ -68,7 +68,7 @@ Run r20 (`runs/r20_closing.rst`) takes the RTL of commit 6209cb3 through the flo
 | setup, hold routed and extracted (flow's extraction) | -41.9 ps, -8.6 ps (sign-off) | - | -25.02 ps, -2.47 ps | -28.68 ps, -8.89 ps |
 | insertion delay, skew routed and extracted | 369.6 ps, 89.0 ps | - | - | 353.9 ps, 74.0 ps (before the ECO) |
 
-The first ECO attempt of r20 was killed by the kernel out of memory in its route, because a sign-off routing check on the routed database had been started beside it; the ECO was started again alone, and its first round repeated the first attempt's repair move for move. The ECO's route restarted once on DRT-1231 and had not finished when the session ended, so no ECO round is complete. The ECO, the final database, the GDS and the sign-off are the next work; the build folder keeps the route, and from now on the finished ECO rounds.
+The first ECO attempt of r20 was killed by the kernel out of memory in its route, because a sign-off routing check on the routed database had been started beside it; the ECO was started again alone, and its first round repeated the first attempt's repair move for move. The ECO's route restarted twice on DRT-1231, each time on another pin, and had not finished when the session ended, so no ECO round is complete. The ECO, the final database, the GDS and the sign-off are the next work; the build folder keeps the route, and from now on the finished ECO rounds.
 
 ## Targets and results
 
