@@ -80,7 +80,8 @@ if {$fix_hold} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
 }
 if {$fix_setup} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_END_PERCENT) \
+    -max_utilization $::env(MAX_REPAIR_UTILIZATION) -verbose
 }
 # Only new and resized cells move in legalisation: the cells that the repair left alone are
 # locked around it, so that their routed nets keep their wires.

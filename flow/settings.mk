@@ -119,6 +119,12 @@ export ECO_SETUP_WINDOW = 60
 # Setup slack (ps) that the ECO's repair keeps on its estimate of the nets it changes. In r21 the
 # repair's estimate was +0.106 ps and the reroute left -13.25 ps: the full route moves every net.
 export ECO_SETUP_MARGIN = 15
+# Share (%) of the endpoints under that margin that the setup repair works on, worst first (the
+# worst path is always among them). r22's repair worked on all 648 endpoints under the margin and
+# had not ended after 75 minutes: its first 300 iterations (28 minutes) took the worst slack from
+# -32.7 to -14.3 ps and the next 330 (47 minutes) only to -10.8 ps, on endpoints behind the clock
+# gates' enables that resizing cannot mend. A fifth keeps the repair to the endpoints where it gains.
+export ECO_TNS_END_PERCENT = 20
 # Share (%) of the slew and capacitance limits that the ECO's design repair keeps free, for the
 # same reason: it estimates the nets that it buffers from the global route.
 export ECO_SLEW_MARGIN = 20
