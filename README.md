@@ -47,7 +47,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
 - The ECO's setup repair under its 15 ps margin takes over an hour on r22 (648 endpoints), against 18 minutes with no margin in r21, and `repair_timing -max_iterations` does not bound it (a trial passed iteration 53 with a bound of 5; the tree stage's repair printed iteration 1,525 with `REPAIR_ITERATIONS = 1000`).
 - Global routing does not repeat: on the same database r18, r19 and r20 ended its repair at -0.16, -3.68 and -0.81 ps, from first routes whose layer usage already differed (`runs/r20_closing.rst`).
-- CI takes 28.6 minutes (1,716 s at its last landing) against its 20-minute aim. The flow through global placement sets that time: synthesis about 10 minutes, of which ABC's mapping is 9, the power grid 3 and global placement 9 on eight threads (r16's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
+- CI took 20.7 minutes (1,243 s) at its last landing, against its 20-minute aim (28.6 minutes, 1,716 s, at the landing before). The flow through global placement sets that time: synthesis about 10 minutes, of which ABC's mapping is 9, the power grid 3 and global placement 9 on eight threads (r16's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
 - `make signoff` from a clean checkout does not fit six hours, nor one working session: the stages to global routing take about 1 h 40 min (r20: synthesis 10 min, placement 15 min, the tree with repair 24 min, global routing with repair 43 min), the detailed route 85 min, an ECO round with its full reroute 107 min and its report round 7 min (r21; with r22's 15 ps setup margin the repair alone takes over an hour), and the sign-off about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's and r21's build folders did not.
 
 ## Run r22
