@@ -4,7 +4,7 @@ mvref release 1.0
 State of the release
 --------------------
 
-Release 1.0 has not been made. Its release run, one ``make signoff`` from a clean checkout at the release commit with ``runs/signoff.csv`` recorded from it, does not fit one working session on the project's machine (15 cores, 48 GB): the flow takes at least 5 h 20 min to the GDS (r21's stage times; in r22 the ECO's repair under its setup margin took over an hour more) and the sign-off about 2 h 40 min (README, section Status). The best routed database so far is that of run r21 (``runs/r21_closing.rst``), which is not signed off. The figures below are r21's. No release commit has been chosen and no tag ``v1.0`` has been set.
+Release 1.0 has not been made. Its release run, one ``make signoff`` from a clean checkout at the release commit with ``runs/signoff.csv`` recorded from it, does not fit one working session on the project's machine (15 cores, 48 GB): the flow takes at least 5 h 20 min to the GDS (r21's stage times; in r22 the ECO's repair under its setup margin took over an hour more) and the sign-off about 2 h 40 min (README, section Status). Run r23 (``runs/r23_closing.rst``) took the current flow from synthesis to a complete route and through the ECO's repair in one session, and its ECO route had not ended when the session's work was committed. The best routed database so far is that of run r21 (``runs/r21_closing.rst``), which is not signed off. The figures below are r21's. No release commit has been chosen and no tag ``v1.0`` has been set.
 
 What 1.0 contains
 -----------------

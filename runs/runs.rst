@@ -236,3 +236,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - router: 0 markers after eight iterations (86 min, 48.9 GB resident, 19.3 GB swapped); 88 pins over their slew limit routed (r21: 278 after its ECO)
      - 37,137 um2 after global routing, 53%
      - ``r22_closing.rst``
+   * - r23
+     - 6209cb3 (RTL), flow of 1720fa4, ECO of 9e51750
+     - detailed routing complete; ECO round 0 repaired, its route running when recorded
+     - -0.0016 after global routing; -0.0342 routed and extracted before the ECO (flow's extraction); +0.015 on the ECO repair's estimate
+     - -0.0061 after global routing; -1.897 routed and extracted
+     - +0.005 at FF after global routing; -0.0088 routed and extracted
+     - 0 on every layer after global routing (M3 67.5%); the ECO's incremental global route left overflow (no figure)
+     - router: 0 markers after six iterations (83 min, 48.9 GB resident, 19.8 GB swapped); 37 pins over their slew limit routed
+     - 37,138 um2 after global routing, 53%
+     - ``r23_closing.rst``

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. The closing run is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). The build folder went with the machine, so run r22 (section Run r22) took the fixes that r21 called for through the flow from synthesis to a complete detailed route; its ECO did not finish in the session. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The closing run is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). The build folder went with the machine, so runs r22 and r23 (section Runs r22 and r23) took the fixes that r21 called for through the flow from synthesis to a complete detailed route, each on a new machine; r22's ECO did not end its repair in the session, and r23's ECO had repaired and was routing the block again when this commit was made. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
 Verdicts of r21's sign-off, as its log printed them before the stop:
 
@@ -45,24 +45,27 @@ Open (each stands in `signoff/pending` with its figure):
 - Clock insertion delay routed and extracted: 352.9 ps against 350 ps (r21). Every sink over 340 ps sits behind a clock-gate clone, whose level adds about 37 ps.
 - Routing, clocks, sdc, exceptions, constrained and goals have not been judged by the sign-off on a complete route.
 - Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
-- The ECO's setup repair under its 15 ps margin takes over an hour on r22 (648 endpoints), against 18 minutes with no margin in r21, and `repair_timing -max_iterations` does not bound it (a trial passed iteration 53 with a bound of 5; the tree stage's repair printed iteration 1,525 with `REPAIR_ITERATIONS = 1000`).
+- The ECO's setup repair under its 15 ps margin took over an hour on r22 (648 endpoints) without ending, and `repair_timing -max_iterations` does not bound it (a trial passed iteration 53 with a bound of 5; the tree stage's repair printed iteration 1,525 with `REPAIR_ITERATIONS = 1000`). Limited to the worst fifth of the endpoints (`ECO_TNS_END_PERCENT`, commit 4e1a4df), r23's repair ended in 46 minutes at +15.03 ps on its estimate; whether that holds after the reroute is not known yet.
+- The ECO's incremental global route after r23's repair left overflow (GRT-0115 once allowed, GRT-0116 before): its guides are used by the full reroute, whose result is not known yet. The congestion report that the step was given was not written, so the overflow has no figure.
 - Global routing does not repeat: on the same database r18, r19 and r20 ended its repair at -0.16, -3.68 and -0.81 ps, from first routes whose layer usage already differed (`runs/r20_closing.rst`).
 - CI took 20.7 minutes (1,243 s) at its last landing, against its 20-minute aim (28.6 minutes, 1,716 s, at the landing before). The flow through global placement sets that time: synthesis about 10 minutes, of which ABC's mapping is 9, the power grid 3 and global placement 9 on eight threads (r16's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
-- `make signoff` from a clean checkout does not fit six hours, nor one working session: the stages to global routing take about 1 h 40 min (r20: synthesis 10 min, placement 15 min, the tree with repair 24 min, global routing with repair 43 min), the detailed route 85 min, an ECO round with its full reroute 107 min and its report round 7 min (r21; with r22's 15 ps setup margin the repair alone takes over an hour), and the sign-off about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's and r21's build folders did not.
+- `make signoff` from a clean checkout does not fit six hours, nor one working session: the stages to global routing take about 1 h 40 min (r20: synthesis 10 min, placement 15 min, the tree with repair 24 min, global routing with repair 43 min), the detailed route 85 min, an ECO round with its full reroute 107 min and its report round 7 min (r21; with r22's 15 ps setup margin the repair alone takes over an hour), and the sign-off about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's and r21's build folders did not. In r23 the stages to global routing took 1 h 31 min, the detailed route 83 min and the ECO's bounded repair 48 min with its extraction (run twice, since the first attempt stopped on overflow after its repair), so without that stop its reroute would have started 3 h 46 min after synthesis began, and the final database would come about 1 h 40 min later.
 
-## Run r22
+## Runs r22 and r23
 
-Run r22 (`runs/r22_closing.rst`) takes the RTL of commit 6209cb3 through the flow of commit 1720fa4 from an empty build folder, on a new machine; the ECO runs the flow of commit 6b9cbaa. Its changes against r21: the global route's slew and capacitance repair with the scan inputs' case lifted and a 20% margin, the same repair in the ECO on extracted parasitics, a 15 ps setup margin in the ECO's repair, and the ECO's repair and route in sessions of their own.
+Runs r22 (`runs/r22_closing.rst`) and r23 (`runs/r23_closing.rst`) each take the RTL of commit 6209cb3 through the flow of commit 1720fa4 from an empty build folder, each on a new machine. Their changes against r21: the global route's slew and capacitance repair with the scan inputs' case lifted and a 20% margin, the same repair in the ECO on extracted parasitics, a 15 ps setup margin in the ECO's repair, and the ECO's repair and route in sessions of their own (commit 6b9cbaa). r23's ECO also limits its setup repair to the worst fifth of the endpoints under the margin (commit 4e1a4df) and lets the incremental global route after the repair leave overflow for the full reroute (commit 9e51750).
 
-| stage | r21 (r20's stages to the route) | r22 |
-|---|---|---|
-| from synthesis to global routing | 1 h 38 min | 1 h 37 min, the same figures to the shift-mode hold stage |
-| setup, TNS, hold after global routing (flow's estimate) | -0.81 ps, -0.84 ps, +5.02 ps | -2.52 ps, -4.48 ps, +5.02 ps; no overflow |
-| detailed routing | 0 markers after 6 iterations, 85 min | 0 markers after 8 iterations, 86 min, 48.9 GB resident, 19.3 GB swapped |
-| setup, hold routed and extracted, before the ECO | -28.68 ps, -8.89 ps | -32.72 ps (TNS -2,008.79 ps), -4.88 ps |
-| pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO |
+| stage | r21 (r20's stages to the route) | r22 | r23 |
+|---|---|---|---|
+| from synthesis to global routing | 1 h 38 min | 1 h 37 min, the same figures to the shift-mode hold stage | 1 h 31 min, the same figures to the shift-mode hold stage |
+| setup, TNS, hold after global routing (flow's estimate) | -0.81 ps, -0.84 ps, +5.02 ps | -2.52 ps, -4.48 ps, +5.02 ps; no overflow | -1.55 ps, -6.13 ps, +5.00 ps; no overflow |
+| detailed routing | 0 markers after 6 iterations, 85 min | 0 markers after 8 iterations, 86 min, 48.9 GB resident, 19.3 GB swapped | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.8 GB swapped |
+| setup, hold routed and extracted, before the ECO | -28.68 ps, -8.89 ps | -32.72 ps (TNS -2,008.79 ps), -4.88 ps | -34.15 ps (TNS -1,897.15 ps), -8.81 ps |
+| clock insertion and skew, routed and extracted (`make clock-report`) | 352.9 ps, 72.4 ps after the ECO | not measured | 353.0 ps, 75.7 ps before the ECO |
+| pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO |
+| ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate |
 
-The ECO's first setup repair under the 15 ps margin had 648 endpoints to repair and had not ended after 57 minutes (500 iterations, worst slack -10.6 ps on its estimate), so no round could end in the session; it was stopped and the ECO split so that a round stopped in its route resumes at the route. The ECO started again from its extraction at 05:55 and repeated the first attempt line for line; at 07:08 its repair had passed iteration 540 (worst slack -10.6 ps, TNS -164 ps under the margin, on its estimate) without ending, and it was stopped with the session before it wrote its database. r22 therefore has no ECO round, final database, GDS or sign-off; the build folder keeps its route.
+r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move, wrote the repaired database, and its full reroute of the block was running when this commit was made. r23 therefore has no final database, GDS or sign-off yet; its build folder keeps the route and the repaired database, from which `make gds` resumes at the ECO's route.
 
 ## Targets and results
 
