@@ -154,4 +154,4 @@ What is next
 - Finish r23: the ECO's route, its report round (slack and slew on the extraction of the repaired block), finish, GDS, ``make signoff`` and the own checks.
 - The worst routed path before the ECO ends at an SRAM's write data (``u_above_odd``), whose clock pin sees the edge 32.8 ps before the launching register's in the ECO's setup report; the clock-gate enable paths (r21's activation gate, r22's sort bank gate) are structural and want a change to how the enables reach the clones.
 - The clock insertion delay, 353.0 ps routed (``clock_trials.rst``, last section).
-- The ECO's congestion report: the option given to the incremental global route wrote no file.
+- The ECO's congestion report: the option given to the incremental global route wrote no file, as OpenROAD's change "grt: avoiding generating congestion reports in the incremental GRT stage" intends. A figure for the overflow wants a count of the guides' overflow on the repaired database (not written yet); the option stays in ``flow/eco.tcl`` to no effect and should go.
