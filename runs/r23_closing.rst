@@ -153,6 +153,6 @@ What is next
 
 - Finish r23: the ECO's route, its report round (slack and slew on the extraction of the repaired block), finish, GDS, ``make signoff`` and the own checks.
 - The worst routed path before the ECO ends at an SRAM's write data (``u_above_odd``), whose clock pin sees the edge 32.8 ps before the launching register's in the ECO's setup report; the clock-gate enable paths (r21's activation gate, r22's sort bank gate) are structural and want a change to how the enables reach the clones.
-- Clock skew on the worst routed paths (the ECO's setup report, SS, launch latency less capture latency less the reconvergence credit): 14.7 ps on the SRAM path, 3.8 to 4.1 ps on the two link-in to scan paths, 38.6 ps on ``g_stack[0].u_stack/candidate_mv[47]`` to ``filled[1]`` inside one stack (launch 309.2 ps, capture 251.3 ps), 1.7 ps on the fifth. The stack's path is the tree's imbalance between two branches of one unit, not wire delay; the tree stage's balance, not the ECO, is where it can be mended.
+- Clock skew on the worst routed paths (the ECO's setup report, SS, launch latency less capture latency less the reconvergence credit): 14.7 ps on the SRAM path, 3.8 to 4.1 ps on the two link-in to scan paths, 38.6 ps on ``g_stack[0].u_stack/candidate_mv[47]`` to ``filled[1]`` inside one stack (launch 309.2 ps, capture 251.3 ps), 1.7 ps on the fifth. The stack's path is the tree's imbalance between two branches of one unit, not wire delay: on the route's extraction (``report_checks -format full_clock_expanded``, a session of its own on ``5_2_route.odb``) both registers hang on ungated branches eleven buffers deep that part after the third level; the launching branch (``clkbuf_3_1_*`` to ``clkbuf_leaf_204``, twelve sinks on its leaf) reaches 309.2 ps, the capturing one (``clkbuf_3_3_*`` to ``clkbuf_leaf_1496``, nine sinks) 251.3 ps with the early derate. It is the tree's spread of arrivals (277.3 to 353.0 ps) falling on a path with no slack to give; the tree stage's balance, not the ECO, is where it can be mended.
 - The clock insertion delay, 353.0 ps routed (``clock_trials.rst``, last section).
 - The ECO's congestion report: the option given to the incremental global route wrote no file, as OpenROAD's change "grt: avoiding generating congestion reports in the incremental GRT stage" intends. A figure for the overflow wants a count of the guides' overflow on the repaired database (not written yet); the option stays in ``flow/eco.tcl`` to no effect and should go, once r23's ECO has ended: a change to any of the ECO's inputs before then makes the ECO start again from its extraction and drops the repaired database.
