@@ -46,7 +46,7 @@ Open (each stands in `signoff/pending` with its figure):
 - Routing, clocks, sdc, exceptions, constrained and goals have not been judged by the sign-off on a complete route.
 - Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
 - The ECO's setup repair under its 15 ps margin took over an hour on r22 (648 endpoints) without ending, and `repair_timing -max_iterations` does not bound it (a trial passed iteration 53 with a bound of 5; the tree stage's repair printed iteration 1,525 with `REPAIR_ITERATIONS = 1000`). Limited to the worst fifth of the endpoints (`ECO_TNS_END_PERCENT`, commit 4e1a4df), r23's repair ended in 46 minutes at +15.03 ps on its estimate; whether that holds after the reroute is not known yet.
-- The ECO's incremental global route after r23's repair left overflow (GRT-0115 once allowed, GRT-0116 before): its guides are used by the full reroute, whose result is not known yet. The congestion report that the step was given was not written (OpenROAD writes none in its incremental mode), so the overflow has no figure.
+- The ECO's incremental global route after r23's repair left overflow (GRT-0115 once allowed, GRT-0116 before): its guides are used by the full reroute, whose first iteration ended with 65,681 markers (r23's route 64,049, r21's ECO route 64,082); its end is not known yet. The congestion report that the step was given was not written (OpenROAD writes none in its incremental mode), so the overflow has no figure.
 - Global routing does not repeat: on the same database r18, r19 and r20 ended its repair at -0.16, -3.68 and -0.81 ps, from first routes whose layer usage already differed (`runs/r20_closing.rst`); r22 and r23, from the same tree on other machines, at -2.52 and -1.55 ps.
 - CI took 20.7 minutes (1,243 s) at its last landing, against its 20-minute aim (28.6 minutes, 1,716 s, at the landing before). The flow through global placement sets that time: synthesis about 10 minutes, of which ABC's mapping is 9, the power grid 3 and global placement 9 on eight threads (r16's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
 - `make signoff` from a clean checkout does not fit six hours, nor one working session: the stages to global routing take about 1 h 40 min (r20: synthesis 10 min, placement 15 min, the tree with repair 24 min, global routing with repair 43 min), the detailed route 85 min, an ECO round with its full reroute 107 min and its report round 7 min (r21; with r22's 15 ps setup margin the repair alone takes over an hour), and the sign-off about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's, r21's and r22's build folders did not. In r23 the stages to global routing took 1 h 31 min, the detailed route 83 min and the ECO's bounded repair 48 min with its extraction (run twice, since the first attempt stopped on overflow after its repair), so without that stop its reroute would have started 3 h 46 min after synthesis began, and the final database would come about 1 h 40 min later.
