@@ -70,6 +70,7 @@ module ctx
   logic       prefetch_valid;
   logic [2:0] prefetch_column;
   logic [8:0] prefetch_row;
+  logic       fetch_stale;          // the running fetch started before a restart of the tile
   engine_t    engine_state;
   logic [3:0] engine_step;
   logic [2:0] fetch_column;
@@ -117,9 +118,14 @@ module ctx
   logic       activate_at_start;
   logic       activate_later;
   logic       activate;
+  logic       restart;
 
   assign start_column = sb_x8[5:3];
   assign start_row = sb_y8[11:3];
+
+  // No window of row 0 is ever fetched, so a window held or being fetched at a start in row 0 belongs to
+  // an earlier frame or tile and is dropped.
+  assign restart = sb_start_valid && start_row == 9'd0;
 
   assign activate_at_start = sb_start_valid
                           && start_row != 9'd0
@@ -261,6 +267,7 @@ module ctx
       prefetch_valid <= 1'b0;
       prefetch_column <= 3'd0;
       prefetch_row <= 9'd0;
+      fetch_stale <= 1'b0;
       fetch_column <= 3'd0;
       fetch_row <= 9'd0;
     end else begin
@@ -268,9 +275,13 @@ module ctx
         write_pending <= current_valid;
         write_column <= current_column;
       end
+      if (restart) begin
+        prefetch_valid <= 1'b0;
+      end
       case (engine_state)
         ENGINE_IDLE: begin
           engine_step <= 4'd0;
+          fetch_stale <= restart;
           if (write_pending) begin
             engine_state <= ENGINE_WRITE;
           end else if (need_current) begin
@@ -294,9 +305,12 @@ module ctx
         end
         ENGINE_FETCH: begin
           engine_step <= engine_step + 4'd1;
+          if (restart) begin
+            fetch_stale <= 1'b1;
+          end
           if (engine_step == FETCH_LAST) begin
             engine_state <= ENGINE_IDLE;
-            prefetch_valid <= 1'b1;
+            prefetch_valid <= !fetch_stale && !restart;
             prefetch_column <= fetch_column;
             prefetch_row <= fetch_row;
           end
