@@ -9,8 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # FUNCTIONAL MODE
-# Scan enable and scan mode are tied low in use; their paths to the scan-flop enables are timed
-# in the shift mode at 10 ns instead.
+# Scan enable and scan mode are tied low in use. The scan enable's paths to the scan flops and
+# clock gates are timed in the shift mode at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -9,8 +9,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # SCAN MODE
-# Shift holds the scan enable and the test mode high for the whole pattern load.
-set_case_analysis 1 [get_ports scan_en]
+# The test mode stays high for the whole pattern load.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DERATES
@@ -46,6 +45,14 @@ set_input_delay {*}$apb_side -max 5000 $apb_inputs
 set_input_delay {*}$apb_side -min 0 $apb_inputs
 set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
+
+# SCAN ENABLE
+# The scan enable changes between shift and capture and reaches the scan flops and clock gates of
+# both clocks, so it is timed against each of them.
+set_input_delay {*}$core_side -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_side -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_side -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_side -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
 set_input_delay 0 -clock clk [get_ports rst_n]

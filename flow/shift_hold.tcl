@@ -11,9 +11,12 @@ read_constraints $::env(SHIFT_SDC_FILE)
 
 # The SDC times the scan inputs against the registers' mean clock arrival, which moves once the
 # tree is routed. In r14 the first stages of four chains then missed hold by up to 43 ps at SS,
-# after this repair had left them at +5 ps. Repair takes the scan inputs 60 ps earlier instead.
+# after this repair had left them at +5 ps. Repair takes the scan inputs and the scan enable 60 ps
+# earlier instead.
 set_input_delay {*}[at_mean_arrival clk] -min -60 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}[at_mean_arrival pclk] -min -60 [get_ports {scan_in[8]}]
+set_input_delay {*}[at_mean_arrival clk] -min -60 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival pclk] -min -60 -add_delay [get_ports scan_en]
 estimate_parasitics -placement
 
 report_worst_slack -min > $reports/4_2_summary.txt
