@@ -15,7 +15,7 @@ export SHIFT_SDC_FILE = $(MVREF_ROOT)/constraints/mvref_shift.sdc
 
 # KIT
 # All three thresholds, so that repair can take the fast ones on critical paths; the first named
-# gives the flops. The own check vt-share holds SLVT to the specification's share of the cell area.
+# gives the flops. The own check vt-share holds SLVT cells to the specification's share of the cell count.
 export ASAP7_USE_VT = RVT LVT SLVT
 export SRAM_MASTER = fakeram_256x64
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef

@@ -5,7 +5,7 @@ set_kit_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # The platform estimates clock wires at minimum width on a lower layer, about 51 ohm/um. The tree
-# runs on M5 and M6, so it is built and repaired against M5's figures.
+# is routed on M6 and M7, so it is built and repaired against M6's figures.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 read_constraints $::env(SDC_FILE)
 
