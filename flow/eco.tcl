@@ -112,9 +112,9 @@ foreach inst [$block getInsts] {
 }
 # The incremental global route may leave overflow: in r23 it stopped on GRT-0116 after a repair of
 # 1,058 placed cells (397 buffers, 682 resized), where r21's smaller repair had passed. Its guides
-# serve the detailed route, which routes every net again and must end with no violation; the
-# report names the overflowing cells.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${round_name}_congestion.rpt
+# serve the detailed route, which routes every net again and must end with no violation. The
+# incremental mode writes no congestion report.
+global_route -end_incremental -allow_congestion
 # ECO_ROUTE = full (settings.mk says why): every signal net is routed again from the guides.
 if {$::env(ECO_ROUTE) eq "full"} {
   foreach net [$block getNets] {
