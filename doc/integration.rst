@@ -264,7 +264,7 @@ A port budget counts from the mean clock arrival at the block's registers. The S
 
 The slack column is ``make port-slack`` on r21's final database with the hand-off SPEF (OpenROAD's timing, not the sign-off's). The worst link input runs from ``in_data[84]`` to ``u_link_in/row_end_select[2]``, the worst link output from the port copy of the core reset (``u_core_reset_sync/port_rst_n[1]``) to ``out_valid``, and the worst APB input hold from ``apb_pwdata[23]`` to a held register. r14's APB input hold miss (-8.6 ps at FF) is repaired since the ECO runs its repairs. The encoder must hold ``scan_en`` and ``scan_mode`` at 0 in functional use, because the functional SDC sets both to 0 by case analysis.
 
-``clk`` and ``pclk`` are asynchronous. The block crosses between them only through its own synchronizers and held registers, so the encoder needs no relation between the two clocks.
+``clk`` and ``pclk`` are asynchronous. The block crosses between them only through its own synchronizers and held registers, so the encoder needs no relation between the two clocks. ``pclk`` may stop between transfers; the fall of ``STATUS[0]`` and an automatic commit after ``rst_n`` then wait until it runs again.
 
 Resets
 ------

@@ -274,12 +274,12 @@ Three terms are not fixed to the cycle by the ports alone:
 
 - A commit request crosses from ``pclk`` through a two-stage synchronizer, so the core sees it two or three ``clk`` cycles after the ``pclk`` edge that ends the ``COMMIT`` write. The copy is made in the first cycle in which the core sees the request and every list of earlier descriptors has been written into the output register, and admission can resume in the second cycle after the copy.
 - After ``rst_n``, the configuration comes with the next commit, either software's or the one the APB side starts by itself (section Resets).
-- The above window is loaded when the superblock start takes effect if it was prefetched, and some cycles later otherwise (section Ordering).
+- The above window is loaded when the superblock start takes effect if it was prefetched, and at most 44 cycles after the start takes effect otherwise (section Ordering).
 
 Registers
 ---------
 
-All registers are 32 bits wide at word addresses. Unmapped addresses read as zero and give ``apb_pslverr``. Writes to read-only registers give ``apb_pslverr`` and change nothing. The configuration registers (marked held) are copied into the core only by a commit.
+All registers are 32 bits wide at word addresses. Unmapped addresses read as zero and give ``apb_pslverr``. Writes to read-only registers give ``apb_pslverr`` and change nothing. The configuration registers (marked held) are copied into the core only by a commit. Bits outside the listed fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ All registers are 32 bits wide at word addresses. Unmapped addresses read as zer
    * - 0x008
      - ``STATUS``
      - RO
-     - ``[0]`` commit pending, ``[1]`` core in reset, ``[2]`` held registers written since the last commit (dirty), ``[3]`` a commit has completed since ``presetn``
+     - ``[0]`` commit pending, ``[1]`` core in reset, ``[2]`` held registers written since the last commit started (dirty), ``[3]`` a commit has completed since ``presetn``
    * - 0x010
      - ``FRAME``
      - held
@@ -319,7 +319,7 @@ All registers are 32 bits wide at word addresses. Unmapped addresses read as zer
    * - 0x020 + 4r
      - ``REF[r]``, r = 0 to 6
      - held
-     - ``[5:0]`` signed distance from the current frame to reference r+1 (-31 to 31), ``[8]`` sign bias of reference r+1
+     - ``[5:0]`` signed distance d of reference r+1, the current frame's order hint minus the reference's (AV1's ``get_relative_dist``, positive for a reference in the past), -31 to 31, ``[8]`` sign bias of reference r+1
    * - 0x100 + 4i
      - ``RATE[i]``, i = 0 to 49
      - held
@@ -417,7 +417,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
      - The APB registers leave reset at edge 2 and ``apb_pready`` rises at edge 3. A transfer whose setup phase is at edge 3 or later completes without wait states.
      - ``reset_apb``
    * - APB transfer whose setup phase is at edge 1 or 2
-     - ``apb_pready`` is low in the access phase until edge 3, so the transfer completes at edge 4 (two wait states from edge 1, one from edge 2). Otherwise it behaves like any later transfer. Reads return the register's value, writes to held registers and ``COMMIT`` take effect, and an unmapped address or a write to ``ID`` or ``STATUS`` completes with ``apb_pslverr`` high. Because the registers are still in reset in the setup phase, the error response is decided again at edge 3, in the last wait state.
+     - ``apb_pready`` is low in the access phase until edge 3, so the transfer completes at edge 4 (two wait states from edge 1, one from edge 2). Otherwise it behaves like any later transfer. Reads return the register's value, writes to held registers and ``COMMIT`` take effect, and an unmapped address or a write to ``ID`` or ``STATUS`` completes with ``apb_pslverr`` high. A ``COMMIT`` in such a transfer takes effect at edge 3, its last wait state, so ``STATUS[0]`` rises and the core's count of two ``clk`` edges starts there. Because the registers are still in reset in the setup phase, the error response is decided again at edge 3, in the last wait state.
      - ``reset_apb`` (edge 1)
 
 The APB master is reset with ``presetn``, so no transfer is in progress when it falls.
@@ -473,7 +473,7 @@ Write-backs, loads, swaps and superblock starts wait in a queue of four entries 
      - allowed only for the tile's first superblock (a new tile or frame); any other order gives undefined lists
      - ``edges``
    * - descriptor right after a superblock start
-     - admitted once the superblock's above window is loaded; in raster order it was prefetched during the previous superblock, so no cycle is lost unless the previous superblock took fewer than 25 cycles, or the tile is under three superblocks wide at a new superblock row
+     - admitted once the superblock's above window is loaded; in raster order it was prefetched during the previous superblock, so no cycle is lost when its start takes effect at least 29 cycles after the previous start took effect and at least 26 cycles after the previous superblock's first descriptor was taken, except at a new superblock row of a tile under three superblocks wide
      - ``sb64``, ``edges``
 
 Output stalls

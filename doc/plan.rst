@@ -265,7 +265,7 @@ The figures come from the model's sample list and the SRAM map above (``python3 
 Context
 ^^^^^^^
 
-``ctx`` keeps the records of the current superblock at every 8x8 cell (64 records), so trial write-backs during a partition search can be replaced by the final ones. Around it, the left window (columns -3 to -1 of rows 0 to 7, from the left superblock) and the above window (rows -3 to -1 of columns 0 to 7, the top-left corner cell and the top-right cell of row -1) complete the cells that a block can read. The above windows come from the above store, two SRAMs holding even and odd 8x8 columns: address ``{row select, column >> 1}`` with row select 0, 1, 2 for rows -1, -2, -3 of the superblock row. At a superblock start beat the current superblock's columns 5 to 7 become the left window, its rows 5 to 7 go to a write buffer, and the prefetched window becomes active. The above store then sees the write buffer's 24 records (12 cycles, both SRAMs) and the prefetch of the next superblock's window in raster order (13 cycles). The top-left corner of the next window is row -1 of the current window's column 7, so the prefetch never reads a column that the write-back is about to change. A new superblock row's first window depends on the first two superblocks of the row above, which are written back by then when the tile is at least three superblocks wide.
+``ctx`` keeps the records of the current superblock at every 8x8 cell (64 records), so trial write-backs during a partition search can be replaced by the final ones. Around it, the left window (columns -3 to -1 of rows 0 to 7, from the left superblock) and the above window (rows -3 to -1 of columns 0 to 7, the top-left corner cell and the top-right cell of row -1) complete the cells that a block can read. The above windows come from the above store, two SRAMs holding even and odd 8x8 columns: address ``{row select, column >> 1}`` with row select 0, 1, 2 for rows -1, -2, -3 of the superblock row. At a superblock start beat the current superblock's columns 5 to 7 become the left window, its rows 5 to 7 go to a write buffer, and the prefetched window becomes active. The above store then sees the write buffer's 24 records (12 cycles, both SRAMs) and the prefetch of the next superblock's window in raster order (14 cycles). The top-left corner of the next window is row -1 of the current window's column 7, so the prefetch never reads a column that the write-back is about to change. A new superblock row's first window depends on the first two superblocks of the row above, which are written back by then when the tile is at least three superblocks wide.
 
 A descriptor reads rows -1, -3 and -5 and columns -1, -3 and -5 of its block in cycles 1 to 3, one row and one column a cycle. The read selects are one-hot. ``link_in`` decodes them from every beat at the port and steps them outwards in a descriptor's cycles 1 and 2, so the read multiplexers of ``ctx`` start at flops and hold no arithmetic. A separate one-hot column select picks the top-right cell of row -1 in cycle 1.
 
@@ -433,7 +433,7 @@ The outline follows the data flow from north to south, about four times taller t
 Clock tree
 ^^^^^^^^^^
 
-The tree is built after detailed placement from the ``clk`` pin on the west edge at mid-height. It uses SLVT buffers (``BUFx24`` at the root, ``BUFx4f``, ``BUFx8`` and ``BUFx12f`` below), and its wires are estimated and routed on M5 and M6.
+The tree is built after detailed placement from the ``clk`` pin on the west edge at mid-height. ``clk`` drives a ``BUFx16f`` port buffer beside its pin, and the tree below it uses SLVT buffers (``BUFx12f`` at the root, ``BUFx4f``, ``BUFx8`` and ``BUFx12f`` below). Its wires are estimated on M6 and routed on M6 and M7.
 
 - Synthesis gives one clock gate per load enable, and the registers behind one gate spread over up to 250 um of the outline (a context cell's 62 registers, for example). Before the tree is built, every gate is split into clones by the location of its registers, at most 20 registers within 20 um each, so that every gate sits at the leaf level next to its registers. The clones are ``ICGx4`` (SLVT) and take the enable and test enable of their gate. On the placement of run r13 this makes 2,924 clones from 112 gates, a median of four registers each.
 - The tree builder counts clock gates as macros and puts them on a tree of their own, balanced to the gates' clock pins and not to the registers behind them. The tree is therefore built without insertion delays, so that the gate clones and the free registers share one tree.
