@@ -66,7 +66,8 @@
       "+test=reset_apb",
       "+test=commit",
       "+test=review",
-      "+test=sb64"
+      "+test=sb64",
+      "+test=restart"
     ],
     "timescale": "1ns/1ps"
   },

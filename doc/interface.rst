@@ -471,7 +471,7 @@ Write-backs, loads, swaps and superblock starts wait in a queue of four entries 
      - ``sb64``
    * - superblocks out of raster order
      - allowed only for the tile's first superblock (a new tile or frame); any other order gives undefined lists
-     - ``edges``
+     - ``edges``, ``restart``
    * - descriptor right after a superblock start
      - admitted once the superblock's above window is loaded; in raster order it was prefetched during the previous superblock, so no cycle is lost when its start takes effect at least 29 cycles after the previous start took effect and at least 26 cycles after the previous superblock's first descriptor was taken, except at a new superblock row of a tile under three superblocks wide
      - ``sb64``, ``edges``

@@ -85,6 +85,10 @@ Every run checks each list bit for bit, the latency of every descriptor that see
      - Four rows of eight superblocks, each coded as one 64x64 block with its write-back and 16 loads (32 descriptors).
      - R2
      - ``FIGURE cycles_per_list_sb64``, reported and not judged
+   * - ``restart``
+     - Seven pairs of frames with temporal MVs off (28 descriptors), in which the second frame starts the tile again at superblock (0, 0) without ``rst_n``, codes the first superblock row and starts superblock row 1. Every cell holds a LAST record whose MV column is 8 times its tile column and whose MV row changes from frame to frame. On a 32-column tile the first frame covers its first superblock row only, or is a whole frame of 8 rows followed by a commit of 16 rows. A tile of one superblock codes two whole frames of two superblock rows. In two more pairs on each tile the first frame's last superblock is written back as one 64x64 block or as sixteen 16x16 blocks, so the next start follows closely and takes effect in the cycle in which the above window of superblock row 1 starts to be fetched, or a few cycles later. The wide tile prefetches that window during the last superblock of row 0, and the narrow tile fetches it when row 1 starts.
+     - none
+     - the lists of an 8x8 block with the top-right flag and of a 64x64 block at the start of superblock row 1 in each second frame, which must hold that frame's records above and above-right and none of the earlier frame's
 
 A copy of ``rtl/sort.sv`` that admits a descriptor with up to nine waiting lists, whatever the issue and the stall in the deciding cycle, passes the other nine runs and fails ``stalls`` with a latency of 26 cycles (descriptor 94). The real rule reaches 24 only in ``stalls``, so the largest latency over all runs (``bench_max_latency_cycles``) is 24, the specification's limit.
 
@@ -97,7 +101,7 @@ The bench predicts ``in_desc_ready`` for every cycle outside ``rst_n`` from the 
 - It keeps write-backs, loads, swaps and superblock starts in two queues. In one they take effect as early as the interface note allows, in the other as late. The ordering term is false while the early queue still holds a write-back, swap or superblock start, true when the late queue holds none, and open in between. A superblock start stays in the late queue until ``in_desc_ready`` is next high, because its wait for the above store and the loading of the above window are not seen at the ports.
 - It leaves the configuration term open from ``rst_n`` until ``in_desc_ready`` is first high, and the commit open from the access phase of a ``COMMIT`` write until at least 12 cycles later and 3 cycles after the last list of earlier descriptors was written into the output register. This covers the synchronizer and the copy.
 
-In an open cycle either value passes, but a term that the ports settle still applies, so ``in_desc_ready`` must be low whenever one of them is false. Over the ten runs 48,428 cycles are predicted and 18,646 are left open, about 1,550 of them in every run before its first commit.
+In an open cycle either value passes, but a term that the ports settle still applies, so ``in_desc_ready`` must be low whenever one of them is false. In the bench of the commit that added ``restart``, the eleven runs predict 51,545 cycles and leave 20,224 open, about 1,550 of them in every run before its first commit.
 
 Each copy below was simulated in all ten runs in a Verilator build of the bench made outside ``signoff``. The real RTL passes all ten in the same build.
 

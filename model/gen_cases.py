@@ -561,6 +561,74 @@ def sb64():
     return case
 
 
+# A new frame restarts the tile at its first superblock without rst_n. Every cell holds a LAST
+# record whose MV column is 8 times its tile column and whose MV row differs between frames, so a
+# window left from the earlier frame shows in the lists of superblock row 1.
+def frame_restart():
+    rng = random.Random(0x300B)
+    case = Case("restart")
+    config = random_config(rng, tile_cols=32, tile_col_start=0, frame_cols=32, frame_rows=16, use_temporal=False)
+
+    def coded(mv_row, size=1):
+        def code(t, y, x):
+            if (y, x) == (0, 0):
+                t.describe(y, x, 1, 1)
+            for row in range(y, y + 8, size):
+                for column in range(x, x + 8, size):
+                    t.write(row, column, single(LAST, (mv_row, 8 * column), width=size, height=size))
+
+        return code
+
+    def below(t, y, x):
+        t.describe(y, x, 1, 1, top_right=True)
+        t.describe(y, x, 8, 8)
+
+    def first_frame(frame_config, mv_row, count, size=1):
+        tile = Tile(case, rng, frame_config)
+        tile.run(coded(mv_row), count=count - 1)
+        tile.run(coded(mv_row, size), count=1)
+
+    def second_frame(frame_config, mv_row):
+        tile = Tile(case, rng, frame_config)
+        tile.run(coded(mv_row), count=tile.superblock_cols)
+        tile.run(below, count=1)
+
+    load_config(case, config)
+    case.label("first superblock row of a frame, then a new frame down to superblock row 1")
+    first_frame(config, 0, 4)
+    second_frame(config, 8)
+
+    case.label("whole frame of 8 rows, a commit of 16 rows, then a new frame down to superblock row 1")
+    short = dataclasses.replace(config, frame_rows=8)
+    load_config(case, short)
+    Tile(case, rng, short).run(coded(16))
+    load_config(case, config)
+    second_frame(config, 24)
+
+    # The first frame's last superblock is written back in a few large blocks, so the new frame's
+    # first start follows closely and meets the fetch of the window of superblock row 1, which ends
+    # after the restart. After one 64x64 block the start takes effect in the cycle in which the fetch
+    # begins, after sixteen 16x16 blocks a few cycles into it. The wide tile prefetches that window
+    # in the last superblock of row 0, the one-superblock tile fetches it when row 1 starts.
+    for size, mv_row in ((8, 32), (2, 48)):
+        side = 8 * size
+        case.label(f"new frame while the window of superblock row 1 is fetched, after {side}x{side} blocks")
+        first_frame(config, mv_row, 4, size)
+        second_frame(config, mv_row + 8)
+
+    narrow = dataclasses.replace(config, tile_cols=8)
+    load_config(case, narrow)
+    case.label("tile of one superblock, two frames of two superblock rows")
+    first_frame(narrow, 64, 2)
+    second_frame(narrow, 72)
+    for size, mv_row in ((8, 80), (2, 96)):
+        side = 8 * size
+        case.label(f"one superblock wide, new frame while the window of row 1 is fetched, after {side}x{side} blocks")
+        first_frame(narrow, mv_row, 2, size)
+        second_frame(narrow, mv_row + 8)
+    return case
+
+
 def backpressure():
     rng = random.Random(0x3004)
     case = Case("backpressure")
@@ -1365,7 +1433,8 @@ def review():
 
 
 RUNS = {"workload": workload, "trees": trees, "edges": edges, "backpressure": backpressure, "stalls": stalls,
-        "reset_core": reset_core, "reset_apb": reset_apb, "commit": commit, "review": review, "sb64": sb64}
+        "reset_core": reset_core, "reset_apb": reset_apb, "commit": commit, "review": review, "sb64": sb64,
+        "restart": frame_restart}
 
 
 def main():

@@ -330,7 +330,8 @@ def test_lists_cover_every_reference():
 
 # GENERATED CASES
 CASE_ROOT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-RUNS = ("workload", "trees", "edges", "backpressure", "stalls", "reset_core", "reset_apb", "commit", "review", "sb64")
+RUNS = ("workload", "trees", "edges", "backpressure", "stalls", "reset_core", "reset_apb", "commit", "review", "sb64",
+        "restart")
 
 
 def replay(lines):
