@@ -64,11 +64,19 @@ scan-flush:
 	python3 scripts/scan_flush.py --netlist $(MVREF_BUILD)/6_final.v --chains $(MVREF_BUILD)/reports/scan_chains.txt \
 	  --work $(MVREF_BUILD)/scan_flush --timeout 1800 | tee $(MVREF_BUILD)/reports/scan_flush.txt
 
+# Each mode's models against the routed block under that mode's SDC; both run, and either fails it.
 views-check: views
 	@mkdir -p $(LOGS)
+	@status=0; \
 	python3 scripts/check_views.py --netlist $(VIEWS)/mvref.v --spef '$(VIEWS)/mvref_{corner}.spef' --lef $(VIEWS)/mvref.lef \
-	  --sdc $(VIEW_SDC_FILE) --model '$(VIEWS)/mvref_{corner}.lib' --early-model '$(VIEWS)/mvref_{corner}_early.lib' --limit $(VIEW_LIMIT) --threads $(NUM_CORES) \
-	  --work $(MVREF_BUILD)/views_check --report $(MVREF_BUILD)/reports/views_check.txt 2>&1 | tee $(LOGS)/views_check.log
+	  --sdc $(VIEW_SDC_FILE) --model '$(VIEWS)/mvref_{corner}.lib' --early-model '$(VIEWS)/mvref_{corner}_early.lib' \
+	  --library 'mvref_{corner}' --limit $(VIEW_LIMIT) --threads $(NUM_CORES) \
+	  --work $(MVREF_BUILD)/views_check/func --report $(MVREF_BUILD)/reports/views_check_func.txt 2>&1 | tee $(LOGS)/views_check_func.log || status=1; \
+	python3 scripts/check_views.py --netlist $(VIEWS)/mvref.v --spef '$(VIEWS)/mvref_{corner}.spef' --lef $(VIEWS)/mvref.lef \
+	  --sdc $(VIEW_SHIFT_SDC_FILE) --model '$(VIEWS)/mvref_{corner}_shift.lib' --early-model '$(VIEWS)/mvref_{corner}_shift_early.lib' \
+	  --library 'mvref_{corner}_shift' --limit $(VIEW_LIMIT) --threads $(NUM_CORES) \
+	  --work $(MVREF_BUILD)/views_check/shift --report $(MVREF_BUILD)/reports/views_check_shift.txt 2>&1 | tee $(LOGS)/views_check_shift.log || status=1; \
+	exit $$status
 
 # The script needs a Python with the klayout module.
 abutment:

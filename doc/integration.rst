@@ -1,7 +1,7 @@
 mvref integration notes
 =======================
 
-The encoder places mvref as a hard macro, four copies, one for each tile column. Each copy is the flat block ``mvref`` with its own clock trees, reset synchronizers, power grid up to M8 and scan chains. ``make views`` writes what the encoder reads: LEF, GDS, netlist, SPEF, the functional SDC, and a late and an early Liberty model for each of the slow, typical and fast corners.
+The encoder places mvref as a hard macro, four copies, one for each tile column. Each copy is the flat block ``mvref`` with its own clock trees, reset synchronizers, power grid up to M8 and scan chains. ``make views`` writes what the encoder reads: LEF, GDS, netlist, SPEF, the SDC of each mode (functional and scan shift), and a late and an early Liberty model of each mode for each of the slow, typical and fast corners.
 
 Every figure below names the run that made it. All of them come from r21, the closing run, on its final database (the run record of r21): outline and pins from the final DEF, IR drop and power from the sign-off's run on it, clock figures from the sign-off and from ``make clock-report``, port slack from ``make port-slack``, and the checks of the Liberty models and of abutment from the own checks. The sign-off of r21 did not end in SIGNOFF PASS (the run record of r21, section Sign-off), so none of these figures is signed off yet.
 
@@ -157,6 +157,23 @@ The Liberty models carry the trees in two ways:
 
 The clock tree arcs are the writer's own figures, which it measures without the SDC's derates (the r10 record on the Liberty models, section Causes). The clock-to-output arcs are divided by the cell derate, so that the encoder's own 5% derate restores them. The setup and hold arcs already carry the derates, and a design that reads the models must not derate them again. The clock-to-output tables match the routed block at the SDC's load of 5 fF and keep the driving cell's slope away from it. Each corner has a late model for setup and an early model for hold, read with ``read_liberty -max`` and ``-min``.
 
+Each mode has models of its own, written and checked under that mode's SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - models
+     - arcs
+   * - functional
+     - ``mvref_CORNER.lib``, ``mvref_CORNER_early.lib``
+     - link and APB ports. The scan ports are false paths and ``scan_en`` is held at 0, so the scan ports have no arcs.
+   * - scan shift (10 ns clocks)
+     - ``mvref_CORNER_shift.lib``, ``mvref_CORNER_shift_early.lib``
+     - setup and hold of ``scan_in`` and ``scan_en``, clock-to-output of ``scan_out``, and the link and APB ports at 10 ns
+
+The encoder times its scan shift through the four copies with the shift models and everything else with the functional ones.
+
 The clock tree arcs of r21's models (rising edge, no derate), each corner written in a session of its own:
 
 .. list-table::
@@ -251,11 +268,16 @@ A port budget counts from the mean clock arrival at the block's registers. The S
      - 10 ns from the pin, clock latency ignored
      - asynchronous
      - +9.995 ns at SS against the bound
-   * - ``scan_en``, ``scan_mode``
-     - ``clk``
+   * - ``scan_en``
+     - ``clk`` and ``pclk``
      - held at 0 by case analysis
-     - half the period
+     - half the period against each clock
      - timed in shift
+   * - ``scan_mode``
+     - none
+     - held at 0 by case analysis
+     - 0 in use, 1 in shift
+     - no load in the block
    * - ``scan_in``, ``scan_out``
      - both
      - false paths in the functional mode
@@ -292,7 +314,7 @@ The two resets are independent, and either can be asserted or released alone in 
 Scan
 ----
 
-In the shift mode (``constraints/mvref_shift.sdc``) the tester holds ``scan_en`` and ``scan_mode`` at 1 and runs ``clk`` and ``pclk`` at 10 ns each. Each port then gets half the period outside, against the mean clock arrival, and the two clocks are bounded to one period each way. ``scan_mode`` has no load in the block.
+In the shift mode (``constraints/mvref_shift.sdc``) the tester holds ``scan_mode`` at 1 and runs ``clk`` and ``pclk`` at 10 ns each. Each port then gets half the period outside, against the mean clock arrival, and the two clocks are bounded to one period each way. ``scan_en`` changes between shift and capture and reaches the scan flops and clock gates of both clocks, so it gets half the period against each clock's mean arrival, and its paths to the SE pins are timed for setup and hold at SS and FF. ``scan_mode`` has no load in the block.
 
 .. list-table::
    :header-rows: 1

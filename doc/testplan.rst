@@ -365,7 +365,7 @@ These scripts cover the targets that ``signoff`` does not measure. Each fails on
      - SLVT cells at most 32% of the logic cells of a netlist
      - ``tests/cases/vt_share/slvt_heavy.v`` (67%) and an empty file
    * - ``make views-check``
-     - each corner's pair of Liberty models (slow, typical, fast; the late model read with ``read_liberty -max`` and the early one with ``-min``) against the routed macro (final netlist, SPEF and the corner's cells), each side in an OpenROAD session of its own and the models in a wrapper netlist, under the SDC that the models are written from. For every port, data edge and clock edge of the port's delay, the worst setup and hold slack of an input and the worst late and early slack of an output (its clock-to-output delay) must be at most 10 ps apart. Every signal port must be in the netlist, the LEF and the model, no row may be timed on one side only, and the SPEF must annotate every driver that has a load. Port delays count from the clock edge at the clock port on both sides, because the wrapper has no register for ``at_mean_arrival`` to refer to.
+     - for the functional and the shift mode in turn, each corner's pair of Liberty models of that mode (slow, typical, fast; the late model read with ``read_liberty -max`` and the early one with ``-min``) against the routed macro (final netlist, SPEF and the corner's cells), each side in an OpenROAD session of its own and the models in a wrapper netlist, under the SDC that the models are written from. For every port, data edge and clock edge of the port's delay, the worst setup and hold slack of an input and the worst late and early slack of an output (its clock-to-output delay) must be at most 10 ps apart. Every signal port must be in the netlist, the LEF and the model, no row may be timed on one side only, and the SPEF must annotate every driver that has a load. Port delays count from the clock edge at the clock port on both sides, because the wrapper has no register for ``at_mean_arrival`` to refer to.
      - the views of the ORFS example ``gcd``, written as ``make views`` writes them, with a slow model with one setup arc moved by 20 ps (that row goes from +7.5 to -12.5 ps), a slow model written from a SPEF with every capacitance doubled (57 ps on a clock-to-output), a model without one pin, a model cut in half, a fast model in place of the slow one, a SPEF without ten nets, a missing model file, a missing early model, and the late model read as the early one (719 ps on an early clock-to-output)
    * - ``make mutant-proofs``
      - the read step mutant of ``rtl/link_in.sv`` (bit 2 of the age stuck at 0) changes no output of mvref in any cycle, by the three SymbiYosys tasks of Read step proof; a task that fails, stays undecided, runs past 240 s or leaves no status fails the target

@@ -209,7 +209,9 @@ MODELS := $(MVREF_BUILD)/models
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_PHYSICAL := $(VIEWS)/mvref.lef $(VIEWS)/mvref.v $(VIEWS)/mvref_physical.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mvref_$(corner).spef)
-VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mvref_$(corner).lib)
+VIEW_FUNC_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mvref_$(corner).lib)
+VIEW_SHIFT_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mvref_$(corner)_shift.lib)
+VIEW_LIBERTY := $(VIEW_FUNC_LIBERTY) $(VIEW_SHIFT_LIBERTY)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/mvref_$(mode).sdc)
 VIEW_FILES := $(VIEW_PHYSICAL) $(VIEWS)/mvref.gds $(VIEW_SDCS) $(VIEW_LIBERTY)
 run_view = /usr/bin/time -f '%e s wall, %M KB peak' -o $(LOGS)/$(2).time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log
@@ -234,17 +236,28 @@ $(VIEWS)/mvref.gds: $(MVREF_BUILD)/6_final.gds $(VIEWS)/mvref.lef scripts/check_
 # LIBERTY MODELS
 # The models are written from an SDC without the input driving cells, because the timing model
 # would count the clock port's driver into every arc. The session reads it with ideal clocks, so
-# the port delays count from the clock edge at the port and not from a register.
+# the port delays count from the clock edge at the port and not from a register. Each corner has
+# a model of each mode, since the functional SDC takes the scan ports out of timing.
 VIEW_SDC_FILE := $(MODELS)/mvref_model.sdc
+VIEW_SHIFT_SDC_FILE := $(MODELS)/mvref_model_shift.sdc
 ESTIMATE_NOTE := Estimate: the SRAM macro fakeram_256x64 has a single typical view, which this model uses at every corner.
 $(VIEW_SDC_FILE): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_LIBERTY): $(VIEWS)/mvref_%.lib: $(VIEWS)/mvref.v $(VIEWS)/mvref_%.spef $(VIEW_SDC_FILE) flow/views.tcl scripts/model_arcs.py
-	VIEW_CORNER=$* VIEW_SDC_FILE=$(VIEW_SDC_FILE) $(call run_view,views,views_$*)
+$(VIEW_SHIFT_SDC_FILE): $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_FUNC_LIBERTY): $(VIEWS)/mvref_%.lib: $(VIEWS)/mvref.v $(VIEWS)/mvref_%.spef $(VIEW_SDC_FILE) flow/views.tcl scripts/model_arcs.py
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC_FILE=$(VIEW_SDC_FILE) $(call run_view,views,views_$*)
 	python3 scripts/model_arcs.py --model $(MODELS)/mvref_$*.lib --arcs $(MODELS)/mvref_$*.arcs --note '$(ESTIMATE_NOTE)' \
 	  --output $@ --early $(VIEWS)/mvref_$*_early.lib | tee -a $(LOGS)/views_$*.log
+
+$(VIEW_SHIFT_LIBERTY): $(VIEWS)/mvref_%_shift.lib: $(VIEWS)/mvref.v $(VIEWS)/mvref_%.spef $(VIEW_SHIFT_SDC_FILE) flow/views.tcl scripts/model_arcs.py
+	VIEW_CORNER=$* VIEW_MODE=shift VIEW_SDC_FILE=$(VIEW_SHIFT_SDC_FILE) $(call run_view,views,views_$*_shift)
+	python3 scripts/model_arcs.py --model $(MODELS)/mvref_$*_shift.lib --arcs $(MODELS)/mvref_$*_shift.arcs --note '$(ESTIMATE_NOTE)' \
+	  --output $@ --early $(VIEWS)/mvref_$*_shift_early.lib | tee -a $(LOGS)/views_$*_shift.log
 
 # MODE SDC
 # Each mode's SDC is evaluated on the final database and written out plain, then read back in a

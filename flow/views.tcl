@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Hand-off views of the finished block. VIEW_CORNER is "physical" for the LEF, netlists and SPEF,
-# or a corner (slow, typical, fast) for that corner's Liberty model. Each corner is written in a
-# session of its own, because with several corners loaded a fast model gets slow delays.
+# or a corner (slow, typical, fast) for that corner's Liberty model in the mode VIEW_MODE (func or
+# shift). Each corner is written in a session of its own, because with several corners loaded a
+# fast model gets slow delays.
 set views $build/views
 file mkdir $views
 set corner $::env(VIEW_CORNER)
@@ -49,6 +50,7 @@ if {$corner eq "physical"} {
   set_propagated_clock [all_clocks]
   set models $build/models
   file mkdir $models
+  set model_name [expr {$::env(VIEW_MODE) eq "func" ? "mvref_$corner" : "mvref_${corner}_$::env(VIEW_MODE)"}]
   set sdc_text [read [set sdc_stream [open $::env(VIEW_SDC_FILE)]]]
   close $sdc_stream
   set cell_derates {}
@@ -68,7 +70,7 @@ if {$corner eq "physical"} {
   foreach clock [all_clocks] {
     dict set clock_ports [get_name $clock] [get_full_name [get_property $clock sources]]
   }
-  set arcs [open $models/mvref_$corner.arcs w]
+  set arcs [open $models/$model_name.arcs w]
 
   # CLOCK TO OUTPUT ARCS
   # The writer keeps only the late delay, for the early arc as well. Both are measured here at the
@@ -116,7 +118,7 @@ if {$corner eq "physical"} {
     }
   }
 
-  write_timing_model -library_name mvref_$corner -cell_name mvref $models/mvref_$corner.lib
+  write_timing_model -library_name $model_name -cell_name mvref $models/$model_name.lib
 
   # SETUP AND HOLD ARCS
   # write_timing_model drops the derates and takes the clock latency off a path under

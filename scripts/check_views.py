@@ -23,6 +23,7 @@ def parse_arguments():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--model", required=True, help="model path with {corner} for the corner's name")
     parser.add_argument("--early-model", required=True, help="model path with {corner}, read with read_liberty -min")
+    parser.add_argument("--library", required=True, help="the model's library name with {corner}")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--limit", type=float, required=True, help="largest difference in ps")
     parser.add_argument("--work", required=True)
@@ -167,6 +168,7 @@ def main():
                 "VIEW_SDC_FILE": str(Path(arguments.sdc).resolve()),
                 "VIEW_MODEL": str(Path(corner_models[corner]).resolve()),
                 "VIEW_EARLY_MODEL": str(Path(early_models[corner]).resolve()),
+                "VIEW_LIBRARY": arguments.library.format(corner=corner),
                 "VIEW_WRAPPER": str((work / "wrapper.v").resolve()),
             }
             macro = run_side("macro", corner, files, arguments, faults)

@@ -26,9 +26,9 @@ if {$side eq "macro"} {
 } else {
   read_liberty -max $::env(VIEW_MODEL)
   read_liberty -min $::env(VIEW_EARLY_MODEL)
-  set model_cell [get_lib_cells -quiet mvref_$corner/mvref]
+  set model_cell [get_lib_cells -quiet $::env(VIEW_LIBRARY)/mvref]
   if {$model_cell eq ""} {
-    utl::error FLW 880 "$::env(VIEW_MODEL) holds no cell mvref in a library mvref_$corner"
+    utl::error FLW 880 "$::env(VIEW_MODEL) holds no cell mvref in a library $::env(VIEW_LIBRARY)"
   }
   read_lef $::env(TECH_LEF)
   read_lef $::env(VIEW_LEF)
