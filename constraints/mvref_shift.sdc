@@ -54,6 +54,13 @@ set_input_delay {*}$core_side -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_side -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_side -min 0 -add_delay [get_ports scan_en]
 
+# Paired with the other clock's registers, either window bounds nothing real, since each clock's
+# registers are timed against their own. The pairs keep a bound of two periods (hold is false
+# between the clocks, below). At one period, with the clock latency ignored, that bound would bind
+# ahead of the clocked check, and the shift models could not hold both in one arc.
+set_max_delay 20000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+
 # RESETS
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]

@@ -131,7 +131,10 @@ if {$corner eq "physical"} {
     }
     foreach transition {rise fall} {
       foreach delay {max min} {
-        set margins {}
+        # A port that is clocked against a clock and also bounded by a max delay from the other
+        # clock (scan_en in shift) takes the clocked arc: one arc can't hold both, and that bound
+        # is set wide enough never to bind ahead of the clocked paths.
+        set margins {clocked {} bounded {}}
         foreach end [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 1000000 \
                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
           set edge [$end target_clk_edge]
@@ -142,11 +145,13 @@ if {$corner eq "physical"} {
           set latency [expr {[$end is_path_delay] ? 0.0 : [$end target_clk_delay]}]
           set margin [expr {$delay eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
           set key "[dict get $clock_ports [get_name [$edge clock]]] [dict get {^ rise v fall} [$edge transition]]"
-          if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
-            dict set margins $key $margin
+          set kind [expr {[$end is_path_delay] ? "bounded" : "clocked"}]
+          if {![dict exists $margins $kind $key] || $margin > [dict get $margins $kind $key]} {
+            dict set margins $kind $key $margin
           }
         }
-        dict for {key margin} $margins {
+        set port_margins [dict merge [dict get $margins bounded] [dict get $margins clocked]]
+        dict for {key margin} $port_margins {
           puts $arcs [format "check %s %s %s %s %.5f" [get_full_name $port] [dict get {max setup min hold} $delay] \
                         $transition $key [sta::time_sta_ui $margin]]
         }
