@@ -314,7 +314,7 @@ The two resets are independent, and either can be asserted or released alone in 
 Scan
 ----
 
-In the shift mode (``constraints/mvref_shift.sdc``) the tester holds ``scan_mode`` at 1 and runs ``clk`` and ``pclk`` at 10 ns each. Each port then gets half the period outside, against the mean clock arrival, and the two clocks are bounded to one period each way. ``scan_en`` changes between shift and capture and reaches the scan flops and clock gates of both clocks, so it gets half the period against each clock's mean arrival, and its paths to the SE pins are timed for setup and hold at SS and FF. ``scan_mode`` has no load in the block.
+In the shift mode (``constraints/mvref_shift.sdc``) the tester holds ``scan_mode`` at 1 and runs ``clk`` and ``pclk`` at 10 ns each. Each port then gets half the period outside, against the mean clock arrival, and the two clocks are bounded to one period each way. ``scan_en`` changes between shift and capture and reaches the scan flops and clock gates of both clocks, so it gets half the period against each clock's mean arrival, and its paths to the SE pins are timed for setup and hold at SS and FF. Its pairs of one clock's window with the other clock's registers are bounded at two periods, so that they never bind ahead of the clocked check. ``scan_mode`` has no load in the block.
 
 .. list-table::
    :header-rows: 1
