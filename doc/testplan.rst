@@ -366,7 +366,7 @@ These scripts cover the targets that ``signoff`` does not measure. Each fails on
      - ``tests/cases/vt_share/slvt_heavy.v`` (67%) and an empty file
    * - ``make views-check``
      - for the functional and the shift mode in turn, each corner's pair of Liberty models of that mode (slow, typical, fast; the late model read with ``read_liberty -max`` and the early one with ``-min``) against the routed macro (final netlist, SPEF and the corner's cells), each side in an OpenROAD session of its own and the models in a wrapper netlist, under the SDC that the models are written from. For every port, data edge and clock edge of the port's delay, the worst setup and hold slack of an input and the worst late and early slack of an output (its clock-to-output delay) must be at most 10 ps apart. Every signal port must be in the netlist, the LEF and the model, no row may be timed on one side only, and the SPEF must annotate every driver that has a load. Port delays count from the clock edge at the clock port on both sides, because the wrapper has no register for ``at_mean_arrival`` to refer to.
-     - the views of the ORFS example ``gcd``, written as ``make views`` writes them, with a slow model with one setup arc moved by 20 ps (that row goes from +7.5 to -12.5 ps), a slow model written from a SPEF with every capacitance doubled (57 ps on a clock-to-output), a model without one pin, a model cut in half, a fast model in place of the slow one, a SPEF without ten nets, a missing model file, a missing early model, and the late model read as the early one (719 ps on an early clock-to-output)
+     - the views of the ORFS example ``gcd``, written as ``make views`` writes them, with a slow model with one setup arc moved by 20 ps (that row goes from +7.5 to -12.5 ps), a slow model written from a SPEF with every capacitance doubled (57 ps on a clock-to-output), a model without one pin, a model cut in half, a fast model in place of the slow one, a SPEF without ten nets, a missing model file, a missing early model, and the late model read as the early one (719 ps on an early clock-to-output). For the shift models, a stand-in of 117 cells built outside the repository (top ``mvref``, clocks ``clk`` and ``pclk``, ``scan_en`` in front of registers and clock gates of both clocks) routed through ORFS, with SDCs built as the project's two: both modes pass within 0.01 ps, and the shift check fails with a ``scan_en`` setup arc moved by 20 ps (-20.00 ps), with the functional models read under the shift SDC (48 rows timed on the routed side only), and with the cross pairs of ``scan_en`` bounded at one period instead of two (+59.5 ps on the row from ``pclk``)
    * - ``make mutant-proofs``
      - the read step mutant of ``rtl/link_in.sv`` (bit 2 of the age stuck at 0) changes no output of mvref in any cycle, by the three SymbiYosys tasks of Read step proof; a task that fails, stays undecided, runs past 240 s or leaves no status fails the target
      - the same line with bit 1 of the age stuck at 0 and with the step condition inverted (``MUTATION=age_bit1_stuck0`` and ``MUTATION=step_inverted``); in both the lemma fails with a counterexample
@@ -470,3 +470,4 @@ Open points
 - Integer MVs forced together with high precision allowed is never generated, because AV1 never signals it.
 - The models start from ``write_timing_model``, which gives the pins, their capacitances, the clock tree arcs and the area. Its setup, hold and clock-to-output arcs are replaced by arcs measured in the same session, because the writer drops the SDC's derates, subtracts the clock latency on a path under ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``presetn``), writes the late delay into the only clock-to-output arc, and leaves the output nets timed without the SDC's load for the rest of the session, so the outputs are measured before it runs. The record of the r10 views gives the figures. The setup and hold arcs keep the 5% derates, because a derate in the design that instantiates the model scales the model's delay arcs but not its check arcs, so that design must not derate check arcs again (``set_timing_derate -cell_check``). The early delays are in a second model per corner (``mvref_<corner>_early.lib``, read with ``read_liberty -min``), because OpenSTA keeps only one of two timing groups between the same pins.
 - The models and the routed side of ``make views-check`` are timed by the same OpenSTA under the same SDC, so the check shows that the arcs reach the Liberty and the wrapper intact. It does not check OpenSTA's own delays. The clock-to-output tables are moved onto the delay measured at the SDC's load of 5 fF (plus the pin's own capacitance, which OpenSTA adds), and away from it they keep the writer's slope, which leaves out the resistance of the wire to the pin. The check arcs are scalar, so the slew at a data or clock pin of the model does not change them.
+- ``make views-check`` keys each row by port and launch clock and keeps the worst slack over the capture clocks. The cross pairs of ``scan_en`` (one clock's window to the other clock's registers), which a shift model times optimistically by about the capture tree's latency (59.5 ps on the stand-in), are therefore compared only through that worst slack. They hold about 10 ns more slack than the clocked pairs, so they never set it.

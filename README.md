@@ -96,6 +96,7 @@ r22's ECO repair did not end in its session, so r22 has no ECO round. r23's firs
 | LEF | `mvref.lef` | `write_abstract_lef -bloat_occupied_layers` on `6_final.odb`: signal pins on the west edge (M4) and on the north and south edges (M5), supply pins on the M8 straps, and one obstruction a layer over the routed area |
 | Liberty, late | `mvref_slow.lib`, `mvref_typical.lib`, `mvref_fast.lib` | `write_timing_model` on the logic netlist and that corner's SPEF, under the functional SDC without `set_driving_cell` (the writer would count the clock port's driver into every arc); `scripts/model_arcs.py` then puts in the setup, hold and clock-to-output arcs that the session measured (`runs/r10_views.rst`) |
 | Liberty, early | `mvref_slow_early.lib`, `mvref_typical_early.lib`, `mvref_fast_early.lib` | the same model with the early clock-to-output delays, for `read_liberty -min` |
+| Liberty, shift mode | `mvref_CORNER_shift.lib`, `mvref_CORNER_shift_early.lib` for each corner | the same steps under the shift SDC (10 ns clocks) without `set_driving_cell`: the setup and hold arcs of `scan_in` and `scan_en` and the clock-to-output arcs of `scan_out`, which the functional models lack because their SDC makes the scan ports false paths and holds `scan_en` at 0 |
 | netlist | `mvref.v` | `write_verilog` without the tap, fill and decap cells; tie cells are logic and stay |
 | netlist with physical cells | `mvref_physical.v` | `write_verilog -include_pwr_gnd` with every instance |
 | SPEF | `mvref_slow.spef`, `mvref_typical.spef`, `mvref_fast.spef` | `extract_parasitics` with the platform's `rcx_patterns.rules`. The rules hold a single process corner, so one extraction serves SS, TT and FF and the three files are the same |
@@ -129,7 +130,7 @@ The LEF and SDC checks were seen to fail on bad inputs: a LEF with one pin on M3
 | `make test` | the test command: `signoff run signoff/mvref.toml --only lock,design,bench,coverage,mutants` |
 | `make model`, `make cases` | the reference model's own tests; regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make synth` ... `make gds` | the flow stages (synth, floorplan, pins, pdn, scan, gpl, place, cts, shift-hold, grt, route, eco, finish, gds), each saving its database in `build/mvref/` |
-| `make views` | hand-off views from the final database (section Hand-off views): GDS, LEF, a late and an early Liberty model and a SPEF per corner, the netlist with and without physical cells, and an SDC per mode |
+| `make views` | hand-off views from the final database (section Hand-off views): GDS, LEF, a late and an early Liberty model per mode and corner, a SPEF per corner, the netlist with and without physical cells, and an SDC per mode |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` and the own checks |
 | `make own-checks` | utilization, outline, pins and chains of the final database (`make floorplan-final`), clock insertion and skew, SLVT share, four-state reset simulation, scan flush of the final netlist in Verilator, Liberty models against the routed macro (`make views-check`, which builds the views first), two-instance abutment (`make abutment`), the proof of the surviving mutant (`make mutant-proofs`) |
 | `make ci-flow`, `make early` | the flow through global placement with the floorplan and chain checks, and `signoff run --early` on it |
