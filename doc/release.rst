@@ -4,16 +4,16 @@ mvref release 1.0
 State of the release
 --------------------
 
-Release 1.0 has not been made. Its release run, one ``make signoff`` from a clean checkout at the release commit with ``runs/signoff.csv`` recorded from it, does not fit one working session on the project's machine (15 cores, 48 GB): the flow takes at least 5 h 20 min to the GDS (r21's stage times; in r22 the ECO's repair under its setup margin took over an hour more) and the sign-off about 2 h 40 min (README, section Status). Run r23 (``runs/r23_closing.rst``) took the current flow from synthesis to a complete route and through the ECO's repair in one session, and its ECO route had not ended when the session's work was committed. The best routed database so far is that of run r21 (``runs/r21_closing.rst``), which is not signed off. The figures below are r21's. No release commit has been chosen and no tag ``v1.0`` has been set.
+Release 1.0 has not been made. Its release run, one ``make signoff`` from a clean checkout at the release commit with ``runs/signoff.csv`` recorded from it, does not fit one working session on the project's machine (15 cores, 48 GB): the flow takes at least 5 h 20 min to the GDS (r21's stage times; in r22 the ECO's repair under its setup margin took over an hour more) and the sign-off about 2 h 40 min (README, section Status). Run r24 (``runs/r24_closing.rst``) takes the RTL with the fix of commit 4d0909b and the shift-mode constraints of commit a19a4eb through the flow from synthesis; r23's build folder, with its unfinished ECO, went with its machine. The best routed database so far is that of run r21 (``runs/r21_closing.rst``), which predates both changes and is not signed off. The figures below are r21's. No release commit has been chosen and no tag ``v1.0`` has been set.
 
 What 1.0 contains
 -----------------
 
 - The specification (``doc/plan.rst``), the interface note (``doc/interface.rst``), the review table (``doc/design_review.rst``), the test plan (``doc/testplan.rst``) and the integration notes (``doc/integration.rst``).
 - The reference model (``model/``), the generated bench cases (``tests/cases/``) and the bench (``tb/``).
-- The RTL of the block (``rtl/``), frozen at commit 6209cb3.
+- The RTL of the block (``rtl/``), frozen at commit 6209cb3, with the fix of commit 4d0909b (a window prefetched before a restart of the tile).
 - The constraints of both modes (``constraints/mvref_func.sdc``, ``constraints/mvref_shift.sdc``), the flow (``flow/``), the own checks (``scripts/``) and the sign-off configuration (``signoff/``).
-- The hand-off views, built from the final database by ``make views`` (README, section Hand-off views): GDS, LEF, a late and an early Liberty model and a SPEF for SS, TT and FF, the netlist with and without physical cells, and an SDC for each mode. They are build outputs and are not committed.
+- The hand-off views, built from the final database by ``make views`` (README, section Hand-off views): GDS, LEF, a late and an early Liberty model of each mode and a SPEF for SS, TT and FF, the netlist with and without physical cells, and an SDC for each mode. They are build outputs and are not committed.
 
 Figures of the best routed database (run r21)
 ---------------------------------------------

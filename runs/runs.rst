@@ -238,7 +238,7 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - ``r22_closing.rst``
    * - r23
      - 6209cb3 (RTL), flow of 1720fa4, ECO of 9e51750
-     - detailed routing complete; ECO round 0 repaired, its route running when recorded
+     - detailed routing complete; ECO round 0 repaired, its route stopped with the session and the build folder lost
      - -0.0016 after global routing; -0.0342 routed and extracted before the ECO (flow's extraction); +0.015 on the ECO repair's estimate
      - -0.0061 after global routing; -1.897 routed and extracted
      - +0.005 at FF after global routing; -0.0088 routed and extracted
@@ -246,3 +246,13 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - router: 0 markers after six iterations (83 min, 48.9 GB resident, 19.8 GB swapped); 37 pins over their slew limit routed
      - 37,138 um2 after global routing, 53%
      - ``r23_closing.rst``
+   * - r24
+     - 4d0909b (RTL), flow of 0a276ac, shift SDC of a19a4eb
+     - detailed routing complete; ECO round 0 repaired, its route running when recorded
+     - -0.0015 after global routing; -0.0263 routed and extracted before the ECO (sign-off and flow's extraction alike); +0.0096 on the ECO repair's estimate
+     - -0.0078 after global routing; -1.368 routed and extracted (sign-off)
+     - +0.005 at FF after global routing; -0.0063 routed and extracted (sign-off, both modes)
+     - 0 on every layer after global routing (M3 57.2%)
+     - router: 0 markers after eight iterations (87 min, 48.9 GB resident, 17.8 GB swapped); 33 pins over their slew limit at SS routed (sign-off)
+     - 36,708 um2 after global routing, 52%
+     - ``r24_closing.rst``

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. The closing run is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). The build folder went with the machine, so runs r22 and r23 (section Runs r22 and r23) took the fixes that r21 called for through the flow from synthesis to a complete detailed route, each on a new machine; r22's ECO did not end its repair in the session, and r23's ECO had repaired and was routing the block again when this commit was made. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The last run with a sign-off is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). Since r21 the RTL has one fix (commit 4d0909b: a window prefetched before a restart of the tile was made active in the next frame) and the shift mode times `scan_en` (commits 6f7102e and a19a4eb), so r21's database no longer carries the design. Run r24 (`runs/r24_closing.rst`, section Runs r22 to r24) takes both through the flow from an empty build folder; when this commit was made it had routed the block with no violation and its ECO was routing the repaired block again, so r24 has no final database, GDS or sign-off yet. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
 Verdicts of r21's sign-off, as its log printed them before the stop:
 
@@ -28,44 +28,47 @@ Verdicts of r21's sign-off, as its log printed them before the stop:
 Closed:
 - Specification, interface note (the outcome and the covering bench run wherever two requests meet, with the admission rule cycle by cycle), review table (R1 to R13, I5.1 to I5.6, M1 to M7), test plan and integration notes (`doc/integration.rst`, with r21's figures).
 - Reference model and the ten generated bench runs, with directed cases D1 to D14, the short-stall run, accesses in the first cycle after each reset, and an admission check that predicts `in_desc_ready` in every cycle; full-size RTL of every unit (LANES = 4).
-- `make test` passes at this commit: the bench in all ten runs, coverage 99.8% of lines and 99.6% of branches, mutants 29 of 30 and control mutants 20 of 20. The one survivor (the context read step in `rtl/link_in.sv`) is proved to change no output of mvref by `make mutant-proofs`, which CI runs. The four-state reset simulation passes (`make reset-x`).
+- `make test` passes at this commit: the bench in all eleven runs, coverage 99.8% of lines (1,689 of 1,692) and 99.6% of branches (548 of 550), mutants 29 of 30 and control mutants 20 of 20 (run at commit 20b7c9a, whose RTL and bench this commit keeps). The run `restart` fails on the RTL before commit 4d0909b. The one survivor (the context read step in `rtl/link_in.sv`) is proved to change no output of mvref by `make mutant-proofs`, which CI runs. The four-state reset simulation passes (`make reset-x`).
 - Throughput 2.000 cycles per list; latency 23 cycles in every run but one, 24 in the short-stall run (limit 24).
 - Size: 195,084 logic cells in r16's synthesis against the 300,000 that the size check allows for the planned 200,000 (`doc/plan.rst`, section Size); the size check passed again on r21.
 - Detailed routing to completion: r19, r20 and r21's route, and r21's ECO reroute, each end with no router violation after six or seven iterations (85 min at twelve threads on jemalloc). r21's sign-off passed drc and lvs on that route.
 - Hold at SS and FF in both modes (r21's sign-off), IR drop (VDD 0.96%, VSS 1.03% against 2%), crossings and the RTL check on the routed netlist (r21).
-- Clock skew routed and extracted: 72.4 ps against 80 ps (r21, `make clock-report`).
+- Clock skew routed and extracted: 72.4 ps against 80 ps (r21, `make clock-report`); r24's tree misses it (Open).
 - Outline: die 134.460 x 530.820 um (71,373 um2, under the die area goal of 72,400 um2), 53.1% utilization routed, aspect 3.95 (r21, `make floorplan-final`).
 - Own checks on r21's final database: hand-off views within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`), abutment of a copy and its mirror image (no short, no marker that neither copy has alone), scan flush of the final netlist, SLVT 24.52% of the cells, outline, pins and chains.
 - The flow repeats exactly through the shift-mode hold stage: r17 to r20 gave the same figures to the picosecond there, each on a machine of its own. Global routing does not (next list).
 - A stopped detailed route resumes from its last complete iteration (commit b7211bb) and a stopped ECO keeps its finished rounds (commit 1ca4047); a stage runs again when the content of its inputs or the output of the stage before it changes (commit c4011e2).
 
-Open (each stands in `signoff/pending` with its figure):
-- Slack: setup -13.25 ps at SS after r21's ECO (flow's extraction; -13.251 ps in the sign-off). The worst paths end on the enable pins of the context's activation-gate clones, an enable that crosses the die through five repair buffers to gates clocked 56 ps before the launching register: a structural path, not yet changed. The ECO's setup repair now keeps a 15 ps margin (commit 1720fa4), sized from r21's drop between the repair's estimate and the routed result. r23 routed, before its ECO: -34.15 ps, worst at an SRAM's write data; one of its five worst paths, inside a stack, loses 38.6 ps to the tree's spread of arrivals between two ungated branches (`runs/r23_closing.rst`).
-- Electrical: 260 slew misses at SS in r21's sign-off; the repair that should have caught them now runs with the scan inputs' case lifted and a 20% margin after global routing and in the ECO (commit 1720fa4): r23's route had 37 pins over their limit on the flow's extraction at SS (r21: 278 after its ECO), and its ECO repair counted 0 on its estimate; not yet judged by the sign-off.
-- Clock insertion delay routed and extracted: 352.9 ps against 350 ps (r21). Every sink over 340 ps sits behind a clock-gate clone, whose level adds about 37 ps.
-- Routing, clocks, sdc, exceptions, constrained and goals have not been judged by the sign-off on a complete route.
-- Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
-- The ECO's setup repair under its 15 ps margin took over an hour on r22 (648 endpoints) without ending, and `repair_timing -max_iterations` does not bound it (a trial passed iteration 53 with a bound of 5; the tree stage's repair printed iteration 1,525 with `REPAIR_ITERATIONS = 1000`). Limited to the worst fifth of the endpoints (`ECO_TNS_END_PERCENT`, commit 4e1a4df), r23's repair ended in 46 minutes at +15.03 ps on its estimate; whether that holds after the reroute is not known yet.
-- The ECO's incremental global route after r23's repair left overflow (GRT-0115 once allowed, GRT-0116 before): its guides are used by the full reroute, whose first iteration ended with 65,681 markers (r23's route 64,049, r21's ECO route 64,082); its end is not known yet. The congestion report that the step was given was not written (OpenROAD writes none in its incremental mode), so the overflow has no figure.
+Open (each sign-off miss stands in `signoff/pending` with its figure):
+- r24 is not finished: its ECO's reroute, report round, finish, GDS, `make signoff` and the own checks (`make views-check` with the shift models among them) have not run on it. Until they have, the restart fix and the shift-mode timing of `scan_en` are in the routed database but not signed off, and the shift models have been checked only on a small stand-in (`doc/testplan.rst`, the views-check row).
+- Slack: r24 routed, before its ECO, misses setup by 26.327 ps at SS on 162 endpoints in the sign-off's timing (worst in the sort, `u_sort/g_state_slice[6].select_n[4]` to `ranked_mv[236]`) and hold by 6.257 ps at FF on 31 endpoints in both modes (`u_ctx/above_window_n`). The ECO's repair reached +9.57 ps setup and +5.01 ps hold on its estimate, short of its 15 ps setup margin. r21's sign-off after its ECO read -13.251 ps, on the enable of the context's activation-gate clones, a structural path not yet changed.
+- Electrical: r24 routed, before its ECO, has 33 pins over their slew limit at SS (28 at TT, 36 at FF) in the sign-off, all clock-gate SE pins of the context's cell gates on the scan-enable net, worst 0.347 ns against 0.32 ns. The ECO's design repair inserted 62 buffers on 43 nets and still counted 51 pins over on its estimate on the global route (r23's counted 0).
+- Clock tree: r24's routed tree has 347.2 ps of insertion delay (limit 350, met for the first time) and 82.6 ps of skew (limit 80), both extremes in one stack (`make clock-report` before the ECO). r23's read 353.0 ps and 75.7 ps, r21's 352.9 ps and 72.4 ps. The tree stage's balance between ungated branches of one unit is where it can be mended (`runs/r23_closing.rst`, What is next).
+- Routing, clocks, sdc, exceptions, constrained and goals have not been judged by the sign-off on a complete route; the early run on r24's global placement passed sdc, exceptions and constrained.
+- Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO; r24's route 17.8 GB) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
+- The ECO's setup repair does not reach its 15 ps margin on every run: r23's ended at +15.03 ps in 46 minutes, r24's at +9.57 ps in 24 minutes, each on the worst fifth of the endpoints under the margin (`ECO_TNS_END_PERCENT`, commit 4e1a4df). `repair_timing -max_iterations` does not bound it (r22's repair of all 648 endpoints had not ended after 75 minutes).
+- The ECO's incremental global route may leave overflow (r23: GRT-0116, then GRT-0115 once allowed); its guides serve the full reroute. OpenROAD writes no congestion report in that mode, so the overflow has no figure.
 - Global routing does not repeat: on the same database r18, r19 and r20 ended its repair at -0.16, -3.68 and -0.81 ps, from first routes whose layer usage already differed (`runs/r20_closing.rst`); r22 and r23, from the same tree on other machines, at -2.52 and -1.55 ps.
-- CI took 20.7 minutes (1,243 s) at its last landing, against its 20-minute aim (28.6 minutes, 1,716 s, at the landing before). The flow through global placement sets that time: synthesis about 10 minutes, of which ABC's mapping is 9, the power grid 3 and global placement 9 on eight threads (r16's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
-- `make signoff` from a clean checkout does not fit six hours, nor one working session: the stages to global routing take about 1 h 40 min (r20: synthesis 10 min, placement 15 min, the tree with repair 24 min, global routing with repair 43 min), the detailed route 85 min, an ECO round with its full reroute 107 min and its report round 7 min (r21; with r22's 15 ps setup margin the repair alone takes over an hour), and the sign-off about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's, r21's and r22's build folders did not. In r23 the stages to global routing took 1 h 31 min, the detailed route 83 min and the ECO's bounded repair 48 min with its extraction (run twice, since the first attempt stopped on overflow after its repair), so without that stop its reroute would have started 3 h 46 min after synthesis began, and the final database would come about 1 h 40 min later.
+- CI took 28.8 minutes (1,726 s) at its last landing, against its 20-minute aim. The flow through global placement sets that time: synthesis about 12 minutes, the power grid 3 and global placement 10 on eight threads (r24's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
+- `make signoff` from a clean checkout does not fit six hours, nor one working session. In r24 the stages to global routing took 2 h 2 min (synthesis about 12 min, placement with repair 17 min, the tree with repair 18 min, global routing with repair 54 min), the detailed route 87 min and the ECO's extraction and repair 26 min; r21's ECO reroute took 85 min and its report round 7 min, and the sign-off takes about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's, r21's, r22's and r23's build folders did not.
 
-## Runs r22 and r23
+## Runs r22 to r24
 
 Runs r22 (`runs/r22_closing.rst`) and r23 (`runs/r23_closing.rst`) each take the RTL of commit 6209cb3 through the flow of commit 1720fa4 from an empty build folder, each on a new machine. Their changes against r21: the global route's slew and capacitance repair with the scan inputs' case lifted and a 20% margin, the same repair in the ECO on extracted parasitics, a 15 ps setup margin in the ECO's repair, and the ECO's repair and route in sessions of their own (commit 6b9cbaa). r23's ECO also limits its setup repair to the worst fifth of the endpoints under the margin (commit 4e1a4df) and lets the incremental global route after the repair leave overflow for the full reroute (commit 9e51750).
 
-| stage | r21 (r20's stages to the route) | r22 | r23 |
-|---|---|---|---|
-| from synthesis to global routing | 1 h 38 min | 1 h 37 min, the same figures to the shift-mode hold stage | 1 h 31 min, the same figures to the shift-mode hold stage |
-| setup, TNS, hold after global routing (flow's estimate) | -0.81 ps, -0.84 ps, +5.02 ps | -2.52 ps, -4.48 ps, +5.02 ps; no overflow | -1.55 ps, -6.13 ps, +5.00 ps; no overflow |
-| detailed routing | 0 markers after 6 iterations, 85 min | 0 markers after 8 iterations, 86 min, 48.9 GB resident, 19.3 GB swapped | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.8 GB swapped |
-| setup, hold routed and extracted, before the ECO | -28.68 ps, -8.89 ps | -32.72 ps (TNS -2,008.79 ps), -4.88 ps | -34.15 ps (TNS -1,897.15 ps), -8.81 ps |
-| clock insertion and skew, routed and extracted (`make clock-report`) | 352.9 ps, 72.4 ps after the ECO | not measured | 353.0 ps, 75.7 ps before the ECO |
-| pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO |
-| ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate |
+Run r24 (`runs/r24_closing.rst`) takes the RTL with the restart fix (commit 4d0909b) and the shift SDC that times `scan_en` (commit a19a4eb) through the flow of commit 0a276ac, which is r23's with comments changed and the ECO's inert congestion report option removed, from an empty build folder on a new machine. r23's build folder, with its unfinished ECO route, went with its machine.
 
-r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move, wrote the repaired database, and its full reroute of the block was running when this commit was made. r23 therefore has no final database, GDS or sign-off yet; its build folder keeps the route and the repaired database, from which `make gds` resumes at the ECO's route.
+| stage | r21 (r20's stages to the route) | r22 | r23 | r24 |
+|---|---|---|---|---|
+| from synthesis to global routing | 1 h 38 min | 1 h 37 min, the same figures to the shift-mode hold stage | 1 h 31 min, the same figures to the shift-mode hold stage | 2 h 2 min, new RTL and shift SDC |
+| setup, TNS, hold after global routing (flow's estimate) | -0.81 ps, -0.84 ps, +5.02 ps | -2.52 ps, -4.48 ps, +5.02 ps; no overflow | -1.55 ps, -6.13 ps, +5.00 ps; no overflow | -1.54 ps, -7.77 ps, +5.04 ps; no overflow |
+| detailed routing | 0 markers after 6 iterations, 85 min | 0 markers after 8 iterations, 86 min, 48.9 GB resident, 19.3 GB swapped | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.8 GB swapped | 0 markers after 8 iterations, 87 min, 48.9 GB resident, 17.8 GB swapped |
+| setup, hold routed and extracted, before the ECO | -28.68 ps, -8.89 ps | -32.72 ps (TNS -2,008.79 ps), -4.88 ps | -34.15 ps (TNS -1,897.15 ps), -8.81 ps | -26.33 ps, -6.26 ps |
+| clock insertion and skew, routed and extracted (`make clock-report`) | 352.9 ps, 72.4 ps after the ECO | not measured | 353.0 ps, 75.7 ps before the ECO | 347.2 ps, 82.6 ps before the ECO |
+| pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO | 37 before the ECO |
+| ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate | 15 ps margin on the worst 78 of 392 endpoints: 24 min, +9.57 ps on its estimate (margin not met), 51 pins still over their slew limit on its estimate |
+
+r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and its full reroute started at 02:32 UTC; when this commit was made that reroute was running (`runs/r24_closing.rst`).
 
 ## Targets and results
 
@@ -79,7 +82,7 @@ r22's ECO repair did not end in its session, so r22 has no ECO round. r23's firs
 | outline | about 4 times taller than wide; die area at most 72,400 um2 | die 134.460 x 530.820 um (3.95), 71,373 um2 | r21 |
 | pins | links north and south in matched order, APB and scan west | met on the final database (own check) | r21 |
 | budgets | 330 ps north and south, APB 4 ns | worst port slack on the final database (`make port-slack`): link inputs +8.9 ps setup, +10.4 ps hold; link outputs +41.0 ps, +46.3 ps; APB +6.8 ps hold at worst | r21 |
-| skew, insertion delay | 80 ps, 350 ps | 72.4 ps, 352.9 ps routed and extracted (own script); 65.5 ps, 348.5 ps after the tree with estimated wires (r18 to r20) | r21 |
+| skew, insertion delay | 80 ps, 350 ps | 72.4 ps, 352.9 ps routed and extracted (own script); 65.5 ps, 348.5 ps after the tree with estimated wires (r18 to r20); r24 routed, before its ECO: 82.6 ps, 347.2 ps | r21, r24 |
 | layers | M1 to M7 signal | routing uses M2 to M7, the clock M6 and M7 | r21 |
 | IR drop | 2% per rail | VDD 0.96% (6.71 mV), VSS 1.03% (7.21 mV) at TT (sign-off) | r21 |
 | SLVT share | at most 32% of cells | 24.52% of the final netlist's 224,494 cells (own script) | r21 |
