@@ -149,6 +149,8 @@ The sign-off's timing checks on the routed database before the ECO (``signoff ru
 
 The sign-off's slack equals the flow's extraction to the picosecond (-26.33 ps, -6.26 ps). Every other slack item passed, setup and hold in the shift mode among them, so ``scan_en`` meets both clocks at SS and FF in the sign-off as well; the shift mode's hold miss is the functional one. The slack row of the pending list covers only setup in func at SS, so the hold items fail the run, as they should before the ECO. The slew misses are clock-gate SE pins of ``u_ctx``'s cell gates, which the ECO's design repair is meant to take.
 
+The same run's clock check, which went on beside the ECO's repair and the start of its route on one thread, passed 16 of 16 items in 3,320 s: a built tree in both modes (30,885 clock pins), clock-pin slew 44.4 ps at TT against 60 ps, and port-register skew at every corner within its bound in both modes (func at SS: 26.1 ps on ``clk`` against 47.15 ps, 53.2 ps on ``pclk`` against 500 ps). In the shift mode ``scan_en`` makes 30,130 ``clk`` registers port registers, and the worst lies 40.9 ps from the mean arrival at SS (bound 500 ps). Its slack figures: setup in the shift mode +461.976 ps at SS, hold in the shift mode +24.393 ps at SS and -6.257 ps at FF (the functional path above).
+
 ``make clock-report`` on ``5_2_route.odb`` (before the ECO, extracted in the report's session):
 
 .. code-block:: text
@@ -171,4 +173,4 @@ The repaired database was written at 02:32 and the ECO's route of the whole bloc
 State when recorded
 -------------------
 
-The ECO's route of the whole block (``flow/eco_route.tcl``, twelve threads) was running. The sign-off's clock check on ``5_2_route.odb`` was still running beside it, on one thread.
+The ECO's route of the whole block (``flow/eco_route.tcl``, twelve threads) was running: its iteration 0 ended with 67,826 markers (r24's route: 67,413).
