@@ -170,7 +170,53 @@ The ECO's repair (1,436 s, 8.5 GB):
 
 The repaired database was written at 02:32 and the ECO's route of the whole block started.
 
+ECO route, report round, finish and GDS
+---------------------------------------
+
+The ECO's route of the whole block (twelve threads, jemalloc, from the incremental global route's guides) took 4,987 s (83 min) and ended with no violation after six iterations: 67,826, 11,395, 8,581, 281, 12 and 0 markers (r24's route: 67,413, 11,622, 8,782 after its first three). Memory: resident peak 48.9 GB, the largest swapped sample 19.4 GB, swap in use in 75 of 84 samples. Total wire length 1,856,116 um.
+
+The report round on the rerouted block:
+
+.. code-block:: text
+
+   [INFO FLW-0870] extracted 5_3_eco_1.odb: setup -3.05 ps, hold 3.04 ps
+   [INFO FLW-0879] 47 pins over their slew limit, 0 over their capacitance limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's extraction at SS and FF
+     - routed, before the ECO
+     - after the ECO's route
+   * - setup
+     - -26.33 ps
+     - -3.05 ps
+   * - hold
+     - -6.26 ps
+     - +3.04 ps
+   * - pins over their slew limit
+     - 37
+     - 47
+
+The setup repair's estimate (+9.57 ps) lost 12.6 ps to the reroute, as r21's lost about 13 ps. Finish took 50 s (293,465 filler cells; 36,741 um2, 52% of the core) and the GDS merge about 35 s; the final database and GDS were written at 04:05 UTC.
+
+.. image:: r24_final.png
+
+The final layout (``reports/6_final.png``, scaled): the four SRAMs in the band below the north edge, the logic below.
+
+Own checks on the final database, run at once:
+
+- ``make floorplan-final``: all checks passed; utilization 52.5% of the core (33,932 um2 of cells, 2,809 um2 of SRAMs), die 134.46 x 531.36 um (71,447 um2, aspect 3.95), pins and chains as planned (30,864 scan flops in nine chains, 17 synchronizer flops in none).
+- ``make vt-share``: PASS, SLVT 24.45% of 222,085 cells (limit 32%).
+
 State when recorded
 -------------------
 
-The ECO's route of the whole block (``flow/eco_route.tcl``, twelve threads) was running: its iteration 0 ended with 67,826 markers (r24's route: 67,413).
+r24 has a final database and GDS (``6_final.odb``, ``6_final.gds`` in the build folder). ``make signoff`` and the own checks other than the two above have not run on them: the whole sign-off takes about 2 h 40 min and did not fit the session. If the build folder survives, ``make signoff`` at the recording commit keeps every stage and starts at the sign-off.
+
+What is next
+------------
+
+- ``make signoff`` and the own checks on r24's final database, ``make views-check`` of both modes among them, and ``runs/signoff.csv`` recorded from that run.
+- Setup at SS (-3.05 ps on the flow's extraction) and slew (47 pins) after the ECO. The ECO's design repair leaves the context's clock-gate SE pins over their limit (51 on its estimate after its repair).
+- The tree's skew (82.6 ps) inside ``g_stack[0]``.

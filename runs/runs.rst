@@ -248,11 +248,11 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - ``r23_closing.rst``
    * - r24
      - 4d0909b (RTL), flow of 0a276ac, shift SDC of a19a4eb
-     - detailed routing complete; ECO round 0 repaired, its route running when recorded
-     - -0.0015 after global routing; -0.0263 routed and extracted before the ECO (sign-off and flow's extraction alike); +0.0096 on the ECO repair's estimate
+     - final database and GDS; sign-off not run
+     - -0.0015 after global routing; -0.0263 routed and extracted before the ECO (sign-off and flow's extraction alike); +0.0096 on the ECO repair's estimate; -0.0031 after the ECO (flow's extraction)
      - -0.0078 after global routing; -1.368 routed and extracted (sign-off)
-     - +0.005 at FF after global routing; -0.0063 routed and extracted (sign-off, both modes)
+     - +0.005 at FF after global routing; -0.0063 routed and extracted (sign-off, both modes); +0.0030 after the ECO (flow's extraction)
      - 0 on every layer after global routing (M3 57.2%)
-     - router: 0 markers after eight iterations (87 min, 48.9 GB resident, 17.8 GB swapped); 33 pins over their slew limit at SS routed (sign-off)
+     - router: 0 markers after eight iterations (87 min, 48.9 GB resident, 17.8 GB swapped); ECO reroute 0 markers after six iterations (83 min, 19.4 GB swapped); 33 pins over their slew limit at SS routed (sign-off), 47 after the ECO (flow's extraction)
      - 36,708 um2 after global routing, 52%
      - ``r24_closing.rst``

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. The last run with a sign-off is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). Since r21 the RTL has one fix (commit 4d0909b: a window prefetched before a restart of the tile was made active in the next frame) and the shift mode times `scan_en` (commits 6f7102e and a19a4eb), so r21's database no longer carries the design. Run r24 (`runs/r24_closing.rst`, section Runs r22 to r24) takes both through the flow from an empty build folder; when this commit was made it had routed the block with no violation and its ECO was routing the repaired block again, so r24 has no final database, GDS or sign-off yet. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The last run with a sign-off is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). Since r21 the RTL has one fix (commit 4d0909b: a window prefetched before a restart of the tile was made active in the next frame) and the shift mode times `scan_en` (commits 6f7102e and a19a4eb), so r21's database no longer carries the design. Run r24 (`runs/r24_closing.rst`, section Runs r22 to r24) takes both through the flow from an empty build folder; it reached a final database and GDS with no router violation (after its ECO, setup -3.05 ps at SS and hold +3.04 ps at FF on the flow's extraction, 47 pins over their slew limit), and `make signoff` has not run on it yet. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
 Verdicts of r21's sign-off, as its log printed them before the stop:
 
@@ -40,7 +40,7 @@ Closed:
 - A stopped detailed route resumes from its last complete iteration (commit b7211bb) and a stopped ECO keeps its finished rounds (commit 1ca4047); a stage runs again when the content of its inputs or the output of the stage before it changes (commit c4011e2).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- r24 is not finished: its ECO's reroute, report round, finish, GDS, `make signoff` and the own checks (`make views-check` with the shift models among them) have not run on it. Until they have, the restart fix and the shift-mode timing of `scan_en` are in the routed database but not signed off, and the shift models have been checked only on a small stand-in (`doc/testplan.rst`, the views-check row).
+- r24 is not signed off: `make signoff` and most own checks (`make views-check` with the shift models among them) have not run on its final database; `make floorplan-final` and `make vt-share` passed on it. Until they have, the restart fix and the shift-mode timing of `scan_en` are in the routed database but not signed off, and the shift models have been checked only on a small stand-in (`doc/testplan.rst`, the views-check row).
 - Slack: r24 routed, before its ECO, misses setup by 26.327 ps at SS on 162 endpoints in the sign-off's timing (worst in the sort, `u_sort/g_state_slice[6].select_n[4]` to `ranked_mv[236]`) and hold by 6.257 ps at FF on 31 endpoints in both modes (`u_ctx/above_window_n`). The ECO's repair reached +9.57 ps setup and +5.01 ps hold on its estimate, short of its 15 ps setup margin. r21's sign-off after its ECO read -13.251 ps, on the enable of the context's activation-gate clones, a structural path not yet changed.
 - Electrical: r24 routed, before its ECO, has 33 pins over their slew limit at SS (28 at TT, 36 at FF) in the sign-off, all clock-gate SE pins of the context's cell gates on the scan-enable net, worst 0.347 ns against 0.32 ns. The ECO's design repair inserted 62 buffers on 43 nets and still counted 51 pins over on its estimate on the global route (r23's counted 0).
 - Clock tree: r24's routed tree has 347.2 ps of insertion delay (limit 350, met for the first time) and 82.6 ps of skew (limit 80), both extremes in one stack (`make clock-report` before the ECO). r23's read 353.0 ps and 75.7 ps, r21's 352.9 ps and 72.4 ps. The tree stage's balance between ungated branches of one unit is where it can be mended (`runs/r23_closing.rst`, What is next).
@@ -67,8 +67,9 @@ Run r24 (`runs/r24_closing.rst`) takes the RTL with the restart fix (commit 4d09
 | clock insertion and skew, routed and extracted (`make clock-report`) | 352.9 ps, 72.4 ps after the ECO | not measured | 353.0 ps, 75.7 ps before the ECO | 347.2 ps, 82.6 ps before the ECO |
 | pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO | 37 before the ECO |
 | ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate | 15 ps margin on the worst 78 of 392 endpoints: 24 min, +9.57 ps on its estimate (margin not met), 51 pins still over their slew limit on its estimate |
+| ECO route and result (flow's extraction) | 0 markers after 7 iterations, 85 min; setup -13.25 ps, hold +2.04 ps | no ECO round | route stopped with the session | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.4 GB swapped; setup -3.05 ps, hold +3.04 ps, 47 pins over their slew limit |
 
-r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and its full reroute started at 02:32 UTC; when this commit was made that reroute was running (`runs/r24_closing.rst`).
+r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and routed it again with no violation in 83 minutes; finish and GDS followed (`runs/r24_closing.rst`). Its build folder holds the final database, so `make signoff` at this commit starts at the sign-off when that folder survives.
 
 ## Targets and results
 
