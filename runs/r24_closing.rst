@@ -208,6 +208,7 @@ Own checks on the final database, run at once:
 
 - ``make floorplan-final``: all checks passed; utilization 52.5% of the core (33,932 um2 of cells, 2,809 um2 of SRAMs), die 134.46 x 531.36 um (71,447 um2, aspect 3.95), pins and chains as planned (30,864 scan flops in nine chains, 17 synchronizer flops in none).
 - ``make vt-share``: PASS, SLVT 24.45% of 222,085 cells (limit 32%).
+- ``make clock-report``: FAIL, skew 83.5 ps against 80 ps; insertion delay 347.8 ps (limit 350) at ``g_stack[0].u_stack/entry_mv[137]``, earliest arrival 264.3 ps at ``g_stack[0].u_stack/filled[4]``.
 
 State when recorded
 -------------------

@@ -40,10 +40,10 @@ Closed:
 - A stopped detailed route resumes from its last complete iteration (commit b7211bb) and a stopped ECO keeps its finished rounds (commit 1ca4047); a stage runs again when the content of its inputs or the output of the stage before it changes (commit c4011e2).
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- r24 is not signed off: `make signoff` and most own checks (`make views-check` with the shift models among them) have not run on its final database; `make floorplan-final` and `make vt-share` passed on it. Until they have, the restart fix and the shift-mode timing of `scan_en` are in the routed database but not signed off, and the shift models have been checked only on a small stand-in (`doc/testplan.rst`, the views-check row).
+- r24 is not signed off: `make signoff` and most own checks (`make views-check` with the shift models among them) have not run on its final database; `make floorplan-final` and `make vt-share` passed on it, and `make clock-report` failed on skew (83.5 ps against 80 ps). Until they have, the restart fix and the shift-mode timing of `scan_en` are in the routed database but not signed off, and the shift models have been checked only on a small stand-in (`doc/testplan.rst`, the views-check row).
 - Slack: r24 routed, before its ECO, misses setup by 26.327 ps at SS on 162 endpoints in the sign-off's timing (worst in the sort, `u_sort/g_state_slice[6].select_n[4]` to `ranked_mv[236]`) and hold by 6.257 ps at FF on 31 endpoints in both modes (`u_ctx/above_window_n`). The ECO's repair reached +9.57 ps setup and +5.01 ps hold on its estimate, short of its 15 ps setup margin. r21's sign-off after its ECO read -13.251 ps, on the enable of the context's activation-gate clones, a structural path not yet changed.
 - Electrical: r24 routed, before its ECO, has 33 pins over their slew limit at SS (28 at TT, 36 at FF) in the sign-off, all clock-gate SE pins of the context's cell gates on the scan-enable net, worst 0.347 ns against 0.32 ns. The ECO's design repair inserted 62 buffers on 43 nets and still counted 51 pins over on its estimate on the global route (r23's counted 0).
-- Clock tree: r24's routed tree has 347.2 ps of insertion delay (limit 350, met for the first time) and 82.6 ps of skew (limit 80), both extremes in one stack (`make clock-report` before the ECO). r23's read 353.0 ps and 75.7 ps, r21's 352.9 ps and 72.4 ps. The tree stage's balance between ungated branches of one unit is where it can be mended (`runs/r23_closing.rst`, What is next).
+- Clock tree: r24's final database has 347.8 ps of insertion delay (limit 350, met for the first time) and 83.5 ps of skew (limit 80), both extremes in one stack (`make clock-report`; 347.2 ps and 82.6 ps before the ECO). r23's read 353.0 ps and 75.7 ps, r21's 352.9 ps and 72.4 ps. The tree stage's balance between ungated branches of one unit is where it can be mended (`runs/r23_closing.rst`, What is next).
 - Routing, sdc, exceptions, constrained and goals have not been judged by the sign-off on a complete route. Its clock check passed 16 of 16 items on r24's route before the ECO (clock-pin slew 44.4 ps at TT, port-register skew within bounds in both modes), and its early run on r24's global placement passed sdc, exceptions and constrained.
 - Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO; r24's route 17.8 GB) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
 - The ECO's setup repair does not reach its 15 ps margin on every run: r23's ended at +15.03 ps in 46 minutes, r24's at +9.57 ps in 24 minutes, each on the worst fifth of the endpoints under the margin (`ECO_TNS_END_PERCENT`, commit 4e1a4df). `repair_timing -max_iterations` does not bound it (r22's repair of all 648 endpoints had not ended after 75 minutes).
