@@ -83,7 +83,7 @@ r22's ECO repair did not end in its session, so r22 has no ECO round. r23's firs
 | outline | about 4 times taller than wide; die area at most 72,400 um2 | die 134.460 x 530.820 um (3.95), 71,373 um2 | r21 |
 | pins | links north and south in matched order, APB and scan west | met on the final database (own check) | r21 |
 | budgets | 330 ps north and south, APB 4 ns | worst port slack on the final database (`make port-slack`): link inputs +8.9 ps setup, +10.4 ps hold; link outputs +41.0 ps, +46.3 ps; APB +6.8 ps hold at worst | r21 |
-| skew, insertion delay | 80 ps, 350 ps | 72.4 ps, 352.9 ps routed and extracted (own script); 65.5 ps, 348.5 ps after the tree with estimated wires (r18 to r20); r24 routed, before its ECO: 82.6 ps, 347.2 ps | r21, r24 |
+| skew, insertion delay | 80 ps, 350 ps | 72.4 ps, 352.9 ps routed and extracted (own script); 65.5 ps, 348.5 ps after the tree with estimated wires (r18 to r20); r24's final database: 83.5 ps, 347.8 ps | r21, r24 |
 | layers | M1 to M7 signal | routing uses M2 to M7, the clock M6 and M7 | r21 |
 | IR drop | 2% per rail | VDD 0.96% (6.71 mV), VSS 1.03% (7.21 mV) at TT (sign-off) | r21 |
 | SLVT share | at most 32% of cells | 24.52% of the final netlist's 224,494 cells (own script) | r21 |
