@@ -2,9 +2,9 @@
 
 mvref is the reference motion-vector candidate evaluator of an AV1 encoder, hardened as one flat ASAP7 macro for 1.06 GHz (0.943 ns at SS). For each block descriptor it reads the block's spatial and temporal neighbors once, builds the candidate stacks of the seven single references (LAST to ALTREF) in parallel, sorts them, and costs every candidate in four lanes. It returns seven lists per descriptor, each eight MVs with their costs, one list every two cycles. The encoder places four copies, one per tile column.
 
-![Run r21 after routing and fill: SRAM band at the top, logic below](runs/r21_final.png)
+![Run r24 after routing and fill: SRAM band at the top, logic below](runs/r24_final.png)
 
-The picture is run r21's final layout (power and ground hidden): the four SRAMs in the band below the north edge and the logic in a die of 134.460 x 530.820 um.
+The picture is run r24's final layout (power and ground hidden): the four SRAMs in the band below the north edge and the logic in a die of 134.460 x 531.360 um.
 
 The specification is `doc/plan.rst` (function, architecture, memories, clocks, budgets, floorplan, clock tree) with `doc/interface.rst` (ports, beats, registers, commit, resets, ordering). `doc/design_review.rst` keeps the review table and `doc/testplan.rst` the bench runs.
 
