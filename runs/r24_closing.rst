@@ -213,7 +213,7 @@ Own checks on the final database, run at once:
 State when recorded
 -------------------
 
-r24 has a final database and GDS (``6_final.odb``, ``6_final.gds`` in the build folder). ``make signoff`` and the own checks other than the two above have not run on them: the whole sign-off takes about 2 h 40 min and did not fit the session. If the build folder survives, ``make signoff`` at the recording commit keeps every stage and starts at the sign-off.
+r24 has a final database and GDS (``6_final.odb``, ``6_final.gds`` in the build folder). ``make signoff`` and the own checks other than the three above have not run on them: the whole sign-off takes about 2 h 40 min and did not fit the session. A sign-off run of slack and electrical alone on the final database, started at 04:05, had not reported when the session's work was committed and ends with it. If the build folder survives, ``make signoff`` at the recording commit keeps every stage and starts at the sign-off.
 
 What is next
 ------------
