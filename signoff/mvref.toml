@@ -49,14 +49,12 @@ reason = "no register field reaches above bit 24, and the ID value has zeros in 
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["rst_n"]
 to = ["u_core_reset_sync.rst_out_n", "u_core_reset_sync.stage1", "u_core_reset_sync.port_rst_n"]
 reason = "the core reset asserts asynchronously and is released through its two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["presetn"]
 to = ["u_apb_reset_sync.rst_out_n", "u_apb_reset_sync.stage1", "u_apb_reset_sync.port_rst_n"]
 reason = "the APB reset asserts asynchronously and is released through its two-stage synchronizer"
