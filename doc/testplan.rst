@@ -388,7 +388,7 @@ The encoder places a copy of mvref and its mirror image back to back along their
 
 The bands are flattened because on a hierarchy the deck reports a marker inside a cell at only one of the cell's placements, and the two runs chose different ones: an unflattened window of gcd gave a ``V1.W.1`` marker on a via cut by the window edge at one y in the single run and at another in the pair. The bands keep the deck's latch-up rule within reach, because it sizes every active shape by 30 um and its time grows much faster than the height that one run sees. On a flat window of the full height that rule had not finished after 4 minutes, while it took 3 s on a band 27 um high and 15 s on one 54 um high.
 
-The check has not run on mvref, because there is no routed GDS yet. We ran it on GDS files of the ORFS example design gcd built for ASAP7 (8.574 um square), once with the stock pin placement and once with pins kept off the east edge (``PLACE_PINS_ARGS="-exclude right:*"``). Copies of the second with one M4 wire near the east edge were written by ``tests/cases/abutment/east_metal.py``. For the run time at mvref's size we made a stand-in of 16 by 64 copies of gcd without east pins (137.2 x 548.7 um), with the routing flattened into the top cell. All runs used two cores.
+The check was first shown on other layouts, since mvref had no routed GDS then; it has since passed on r21's and r24's final GDS (run records of r21 and r24). We ran it on GDS files of the ORFS example design gcd built for ASAP7 (8.574 um square), once with the stock pin placement and once with pins kept off the east edge (``PLACE_PINS_ARGS="-exclude right:*"``). Copies of the second with one M4 wire near the east edge were written by ``tests/cases/abutment/east_metal.py``. For the run time at mvref's size we made a stand-in of 16 by 64 copies of gcd without east pins (137.2 x 548.7 um), with the routing flattened into the top cell. All runs used two cores.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +471,4 @@ Open points
 - The models start from ``write_timing_model``, which gives the pins, their capacitances, the clock tree arcs and the area. Its setup, hold and clock-to-output arcs are replaced by arcs measured in the same session, because the writer drops the SDC's derates, subtracts the clock latency on a path under ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``presetn``), writes the late delay into the only clock-to-output arc, and leaves the output nets timed without the SDC's load for the rest of the session, so the outputs are measured before it runs. The record of the r10 views gives the figures. The setup and hold arcs keep the 5% derates, because a derate in the design that instantiates the model scales the model's delay arcs but not its check arcs, so that design must not derate check arcs again (``set_timing_derate -cell_check``). The early delays are in a second model per corner (``mvref_<corner>_early.lib``, read with ``read_liberty -min``), because OpenSTA keeps only one of two timing groups between the same pins.
 - The models and the routed side of ``make views-check`` are timed by the same OpenSTA under the same SDC, so the check shows that the arcs reach the Liberty and the wrapper intact. It does not check OpenSTA's own delays. The clock-to-output tables are moved onto the delay measured at the SDC's load of 5 fF (plus the pin's own capacitance, which OpenSTA adds), and away from it they keep the writer's slope, which leaves out the resistance of the wire to the pin. The check arcs are scalar, so the slew at a data or clock pin of the model does not change them.
 - ``make views-check`` keys each row by port and launch clock and keeps the worst slack over the capture clocks. The cross pairs of ``scan_en`` (one clock's window to the other clock's registers), which a shift model times optimistically by about the capture tree's latency (59.5 ps on the stand-in), are therefore compared only through that worst slack. They hold about 10 ns more slack than the clocked pairs, so they never set it.
+- ``make port-slack`` reads the worst link input of r24's final database (``in_data[72]`` to ``u_link_in/col_read_shift[4]``) at +10.9 ps at SS, while the sign-off reads -1.6 ps on that path, and the hand-off SDC check, with the same SPEF as the report, reads the sign-off's worst and total setup slack (-3.047 ps and -4.695 ps, of which that path is -1.648 ps). The report loads the slow and the fast corner in one session, where ``at_mean_arrival`` may take another corner's clock arrival; the cause has not been established, so its setup column is not to be trusted where the sign-off has a figure.

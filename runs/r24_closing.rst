@@ -210,14 +210,69 @@ Own checks on the final database, run at once:
 - ``make vt-share``: PASS, SLVT 24.45% of 222,085 cells (limit 32%).
 - ``make clock-report``: FAIL, skew 83.5 ps against 80 ps; insertion delay 347.8 ps (limit 350) at ``g_stack[0].u_stack/entry_mv[137]``, earliest arrival 264.3 ps at ``g_stack[0].u_stack/filled[4]``.
 
-State when recorded
--------------------
+Sign-off on the final database
+------------------------------
 
-r24 has a final database and GDS (``6_final.odb``, ``6_final.gds`` in the build folder). ``make signoff`` and the own checks other than the three above have not run on them: the whole sign-off takes about 2 h 40 min and did not fit the session. A sign-off run of slack and electrical alone on the final database, started at 04:05, had not reported when the session's work was committed and ends with it. If the build folder survives, ``make signoff`` at the recording commit keeps every stage and starts at the sign-off.
+``make signoff`` at commit 3787f65, started at 05:31 UTC on the build folder of this run, kept every stage (each stage's inputs unchanged) and ran ``signoff run signoff/mvref.toml --record -j 12`` with the own checks beside it on two cores. It ended at 07:56 (8,635 s for the sign-off): ``SIGNOFF FAIL``, 25 checks passed, crossings failed, slack and electrical open. The log's verdict lines are in ``r24_signoff.txt`` (the 18 notes that each scan input is taken as 0 left out), and ``runs/signoff.csv`` holds the figures it recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, size, design, bench, structure, coverage, equiv, mutants, grid, gatesim, macros, parasitics, corners, placement, power, exceptions, constrained, clocks, sdc, ir, routing, goals
+     - pass
+     -
+   * - drc
+     - pass
+     - three parts on 152 of the die's 756 windows; 85,975 markers in 18 rules that stock blocks break too, which it does not judge
+   * - lvs
+     - pass
+     - seven parts (metal and vias traced to the cells' pins; the kit has no LVS deck)
+   * - rtl
+     - pass
+     - seven parts; 131 of 95,547 compare points rest on 20,000 random cycles
+   * - crossings
+     - fail
+     - 8 of 9: in the shift mode the raw resets reach their synchronizers with no entry, because the two reset entries named the functional mode only. Mended in commit 1f2478f (the entries name no mode); ``signoff run --only crossings`` on the same database then passed 9 of 9 (``r24_signoff_crossings.txt``)
+   * - slack
+     - open
+     - 41 of 42: setup in func at SS -3.047 ps on 2 of 64,710 endpoints (4.695 ps in all): ``u_sort/g_state_slice[2].select_n[7]`` to ``u_sort/ranked_mv[111]``, and ``in_data[72]`` to ``u_link_in/col_read_shift[4]`` at -1.6 ps. Hold meets in every scene, +3.0 ps at FF in both modes; setup in the shift mode meets
+   * - electrical
+     - open
+     - 7 of 13: 46 pins over their slew limit at SS and TT, 47 at FF, the same in both modes; worst ``u_ctx/g_capture[13].u_capture_gate/u_icg_clone_12/SE`` 0.4073 ns at SS against 0.32 ns
+   * - frozen, antenna, rebuilt, levels, faults, record
+     - not applicable
+     - nothing frozen, rebuilt or listed as a fault; the kit has no antenna rules; no hardened block inside; the record is written, not compared
+
+The sign-off's setup figure equals the flow's extraction after the ECO (-3.05 ps). The failing sort path runs through 18 cells between its flops, of which five are RVT gates and four LVT buffers; the second endpoint is a link input, whose budget is the specification's 330 ps.
+
+Every pin over its slew limit lies on one net, ``net49875``: 77 loads, 76 of them the SE pins of the context's clock-gate clones, spread over 37 x 56 um, driven by a ``BUFx24_ASAP7_75t_R`` (``wire49877``) and read in OpenROAD with the sign-off's SPEF at SS:
+
+.. code-block:: text
+
+   Pin capacitance: 28.5836-34.6698
+   Wire capacitance: 43.0203-43.0204
+   wire49877/Y ^ 23.10:23.97 v 21.64:22.02
+   u_ctx/g_capture[13].u_capture_gate/u_icg_clone_12/SE ^ 376.77:407.34 v 372.05:402.33
+
+The driver's slope is 23 ps, so the slope at the sinks is the wire's RC. Before the ECO the same SE pins hung on ``net48103`` (90 loads), driven by a ``BUFx24`` that global routing's repair had inserted, and the worst read 0.347 ns. The ECO's ``repair_design``, which starts from the extracted figures and estimates the nets that it changes on the global route, put a second ``BUFx24`` (``wire49877``) into that net and left 77 of its loads behind it; after the reroute the worst reads 0.407 ns.
+
+Own checks beside it (``logs/own_checks.log``): all passed but ``make clock-report``.
+
+- ``make floorplan-final``: every item passed; utilization 52.5% of the core (33,932 um2 of cells, 2,809 um2 of SRAMs), die 134.46 x 531.36 um, nine chains (3,766 flops in chains 0 to 7, 736 in chain 8), 17 synchronizer flops in none.
+- ``make clock-report``: FAIL, skew 83.5 ps against 80 ps; insertion delay 347.8 ps (met); SRAM clock pins 300.2 to 320.5 ps.
+- ``make vt-share``: SLVT 24.45% of 222,085 cells (limit 32%).
+- ``make reset-x`` and ``make scan-flush`` (each chain 257 bits compared, no mismatch and no unknown): pass.
+- ``make views-check``: pass in both modes. Functional models: 338 input setup, 336 input hold and 834 clock-to-output rows a corner; shift models: 360, 358 and 852 (the scan inputs and ``scan_en`` against each clock, the scan outputs). At SS, TT and FF every row is within 0.01 ps of the routed macro on the late and the early side. The LEF against the GDS and both hand-off SDCs against their sources passed.
+- ``make abutment``: no short and no DRC marker in the pair that neither copy has alone (877 s).
+- ``make mutant-proofs``: pass.
+
+Run at the same build folder afterwards: ``make port-slack`` (section Port slack, when it is recorded there).
 
 What is next
 ------------
 
-- ``make signoff`` and the own checks on r24's final database, ``make views-check`` of both modes among them, and ``runs/signoff.csv`` recorded from that run.
-- Setup at SS (-3.05 ps on the flow's extraction) and slew (47 pins) after the ECO. The ECO's design repair leaves the context's clock-gate SE pins over their limit (51 on its estimate after its repair).
-- The tree's skew (82.6 ps) inside ``g_stack[0]``.
+- Setup at SS (-3.047 ps on two endpoints) and slew on ``net49875`` (46 to 47 pins), which the ECO's design repair made worse.
+- The tree's skew (83.5 ps) inside ``g_stack[0]``.
