@@ -247,12 +247,12 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - 37,138 um2 after global routing, 53%
      - ``r23_closing.rst``
    * - r24
-     - 4d0909b (RTL), flow of 0a276ac, shift SDC of a19a4eb
-     - final database and GDS; sign-off not run
-     - -0.0015 after global routing; -0.0263 routed and extracted before the ECO (sign-off and flow's extraction alike); +0.0096 on the ECO repair's estimate; -0.0031 after the ECO (flow's extraction)
-     - -0.0078 after global routing; -1.368 routed and extracted (sign-off)
-     - +0.005 at FF after global routing; -0.0063 routed and extracted (sign-off, both modes); +0.0030 after the ECO (flow's extraction)
+     - 4d0909b (RTL), flow of 0a276ac, shift SDC of a19a4eb; sign-off at 3787f65
+     - final database and GDS; make signoff: SIGNOFF FAIL (crossings, the configuration's, mended in 1f2478f), slack and electrical open, 25 checks passed
+     - -0.0015 after global routing; -0.0263 routed and extracted before the ECO (sign-off and flow's extraction alike); +0.0096 on the ECO repair's estimate; -0.00305 after the ECO (flow's extraction and sign-off, 2 endpoints)
+     - -0.0078 after global routing; -1.368 routed and extracted (sign-off); -0.0047 after the ECO (sign-off)
+     - +0.005 at FF after global routing; -0.0063 routed and extracted (sign-off, both modes); +0.0030 after the ECO (flow's extraction and sign-off)
      - 0 on every layer after global routing (M3 57.2%)
-     - router: 0 markers after eight iterations (87 min, 48.9 GB resident, 17.8 GB swapped); ECO reroute 0 markers after six iterations (83 min, 19.4 GB swapped); 33 pins over their slew limit at SS routed (sign-off), 47 after the ECO (flow's extraction)
-     - 36,708 um2 after global routing, 52%
+     - router: 0 markers after eight iterations (87 min, 48.9 GB resident, 17.8 GB swapped); ECO reroute 0 markers after six iterations (83 min, 19.4 GB swapped); sign-off drc, lvs and routing passed; 46 pins over their slew limit at SS after the ECO (sign-off)
+     - 36,708 um2 after global routing, 52%; 52.5% routed
      - ``r24_closing.rst``
