@@ -3,30 +3,30 @@ mvref integration notes
 
 The encoder places mvref as a hard macro, four copies, one for each tile column. Each copy is the flat block ``mvref`` with its own clock trees, reset synchronizers, power grid up to M8 and scan chains. ``make views`` writes what the encoder reads: LEF, GDS, netlist, SPEF, the SDC of each mode (functional and scan shift), and a late and an early Liberty model of each mode for each of the slow, typical and fast corners.
 
-Every figure below names the run that made it. All of them come from r21, the closing run, on its final database (the run record of r21): outline and pins from the final DEF, IR drop and power from the sign-off's run on it, clock figures from the sign-off and from ``make clock-report``, port slack from ``make port-slack``, and the checks of the Liberty models and of abutment from the own checks. The sign-off of r21 did not end in SIGNOFF PASS (the run record of r21, section Sign-off), so none of these figures is signed off yet.
+Every figure below names the run that made it. All of them come from r24 on its final database (the run record of r24): outline and pins from the final DEF, IR drop and power from the sign-off's run on it, clock figures from the sign-off and from ``make clock-report``, port slack from ``make port-slack``, and the checks of the Liberty models and of abutment from the own checks. The sign-off of r24 did not end in SIGNOFF PASS (the run record of r24, section Sign-off on the final database: setup at SS and slew on one net are open), so none of these figures is signed off yet.
 
 Outline
 -------
 
-The floorplan of r21 gives the outline. The die is the LEF's size, and the core lies 1.08 um inside it on every side.
+The floorplan of r24 gives the outline. The die is the LEF's size, and the core lies 1.08 um inside it on every side.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - r21
+     - r24
    * - die
-     - 134.460 x 530.820 um (71,373 um2), height 3.95 times the width
+     - 134.460 x 531.360 um (71,447 um2), height 3.95 times the width
    * - core
-     - 132.300 x 528.660 um
+     - 132.300 x 529.200 um
    * - SRAM band
-     - y = 425.8 to 515.8 um
+     - y = 426.4 to 516.4 um
    * - ``u_tfield_0``, ``u_tfield_1``
-     - MY, lower left corner at x = 1.080 um, y = 473.616 and 431.472 um
+     - MY, lower left corner at x = 1.080 um, y = 474.144 and 432.000 um
    * - ``u_above_even``, ``u_above_odd``
-     - R0, lower left corner at x = 116.640 um, y = 473.616 and 431.472 um
+     - R0, lower left corner at x = 116.640 um, y = 474.144 and 432.000 um
    * - utilization
-     - 53.1% of the core routed (cells 34,331 um2, SRAMs 2,809 um2; ``make floorplan-final``)
+     - 52.5% of the core routed (cells 33,932 um2, SRAMs 2,809 um2; ``make floorplan-final``)
 
 The four SRAMs (``fakeram_256x64``, 16.72 x 42.0 um) sit in a band 15 um below the north edge, the temporal field SRAMs on the west side in MY and the above-store SRAMs on the east side in R0. The SRAMs' own halo of 2 um is clipped to the core, so nothing of the block reaches past its die.
 
@@ -44,7 +44,7 @@ Every signal pin lies on the die edge, with its shape reaching the edge. The eas
      - pins
      - pitch (um)
      - shape (um)
-     - position in r21 (um)
+     - position in r24 (um)
    * - input link
      - north
      - M5
@@ -65,14 +65,14 @@ Every signal pin lies on the die edge, with its shape reaching the edge. The eas
      - 2
      - 0.192
      - 0.192 x 0.024
-     - y = 265.404, 265.212
+     - y = 265.692, 265.500
    * - APB and scan
      - west
      - M4
      - 103
      - 0.192
      - 0.192 x 0.024
-     - y = 429.276 down to 409.692
+     - y = 429.804 down to 410.220
 
 The link pins of both edges share one row of slots. Slot k lies at x = x0 + 0.144 k on the north and on the south edge, so copies stacked north to south line up.
 
@@ -98,7 +98,7 @@ The link pins of both edges share one row of slots. Slot k lies at x = x0 + 0.14
      - none
      - ``out_data[k-2]``
 
-The row is centred on the die and starts on the M5 track nearest (die width - 55.44 um) / 2, so x0 follows the outline (39.516 um in r21). The pitch is three M5 tracks.
+The row is centred on the die and starts on the M5 track nearest (die width - 55.44 um) / 2, so x0 follows the outline (39.516 um in r24). The pitch is three M5 tracks.
 
 On the west edge ``clk`` sits on the M4 track nearest mid-height and ``rst_n`` one pitch below it. The APB and scan group starts on the M4 track nearest one pitch and the SRAM halo below the lowest SRAM, and runs south in this order: ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``, ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``. The pitch is four M4 tracks.
 
@@ -108,8 +108,8 @@ Orientation and abutment
 A copy is placed in R0 or in MY. The encoder places a copy and its mirror image back to back, so that their east edges touch with no gap. In the MY copy the west pins face east and link bit 0 lies at the east end of the row. We have checked no other orientation, and MX or R180 would put the input link on the south edge.
 
 - The north, south and west edges carry pins at the die edge, so they face a routing channel and never another copy.
-- The pins of the MY copy must land on the encoder's tracks as well. With the encoder's M4 and M5 tracks at the block's offsets, an R0 copy at x and y multiples of 0.048 um puts its pins on track. Its MY partner, abutted on the east edge, does so too only when the die width is an odd multiple of 0.012 um (the M5 track offset plus a multiple of half the pitch). The floorplan widens the core by a site at a time until it is, so r21's die is 134.460 um wide.
-- The two-instance abutment check (``make abutment``) ran on r21's GDS: a copy and its mirror image, abutted on their east edges, have no short and no DRC marker that neither copy has alone (917 s). The check has been seen to fail on a bad input: r10's GDS, whose SRAM halo blockages reached past the die edge.
+- The pins of the MY copy must land on the encoder's tracks as well. With the encoder's M4 and M5 tracks at the block's offsets, an R0 copy at x and y multiples of 0.048 um puts its pins on track. Its MY partner, abutted on the east edge, does so too only when the die width is an odd multiple of 0.012 um (the M5 track offset plus a multiple of half the pitch). The floorplan widens the core by a site at a time until it is, so r24's die is 134.460 um wide.
+- The two-instance abutment check (``make abutment``) ran on r24's GDS: a copy and its mirror image, abutted on their east edges, have no short and no DRC marker that neither copy has alone (877 s). The check has been seen to fail on a bad input: r10's GDS, whose SRAM halo blockages reached past the die edge.
 
 Keep-out and halo
 ^^^^^^^^^^^^^^^^^
@@ -121,7 +121,7 @@ The block asks for no halo of its own. On the north, south and west edges the en
 Power
 -----
 
-The supply pins are the M8 straps of the block's grid. They run east to west across the core (x = 1.08 um to die width - 1.08 um), 1.6 um wide. VSS and VDD alternate every 10.8 um, VSS first at 6.48 um above the south die edge, each net at a pitch of 21.6 um. r21 has 24 VDD straps (the first at 17.28 um) and 25 VSS straps. Below them the grid has M7 straps at 10.8 um, M5 and M6 at 5.4 um, and M1 and M2 rails.
+The supply pins are the M8 straps of the block's grid. They run east to west across the core (x = 1.08 um to die width - 1.08 um), 1.6 um wide. VSS and VDD alternate every 10.8 um, VSS first at 6.48 um above the south die edge, each net at a pitch of 21.6 um. r24 has 24 VDD straps (the first at 17.28 um) and 25 VSS straps. Below them the grid has M7 straps at 10.8 um, M5 and M6 at 5.4 um, and M1 and M2 rails.
 
 The encoder's grid meets the copy with M9 straps that cross each M8 pin strap, with V8 vias at each crossing. The block's IR figure assumes that each pin strap sits at the supply along its whole length, so the drop along an M8 strap between two M9 straps counts against the encoder's share.
 
@@ -132,18 +132,18 @@ The specification's IR-drop limit of 2% per rail holds from the supply to the ce
 
    * - rail
      - specification's limit at TT (0.70 V)
-     - block, r21
+     - block, r24
      - left for the levels above
    * - VDD
      - 2% (14.0 mV)
-     - 0.96% (6.71 mV), worst at ``u_tfield_0``
-     - 1.04% (7.29 mV)
+     - 0.97% (6.81 mV), worst at ``u_tfield_0``
+     - 1.03% (7.19 mV)
    * - VSS
      - 2% (14.0 mV)
-     - 1.03% (7.21 mV), worst at clock buffers beside ``u_above_odd``
-     - 0.97% (6.79 mV)
+     - 0.69% (4.85 mV), worst at ``u_tfield_1``
+     - 1.31% (9.15 mV)
 
-The block figures are the sign-off's static analysis of r21 at TT, with ideal supplies on the M8 pin shapes of each net (24 of VDD, 25 of VSS), at the power of the workload run (the sign-off's power figure of r21 was not kept; r14's was 88.4 mW). They are estimates, because each SRAM is counted at 3.0 mW, the specification's figure, and the worst points lie on the SRAMs. The encoder's own IR check must keep its drop, measured to the M8 pins with four copies drawing their current, within what is left.
+The block figures are the sign-off's static analysis of r24 at TT, with ideal supplies on the M8 pin shapes of each net (24 of VDD, 25 of VSS), at the power of the workload run (87.86 mW in r24's sign-off). They are estimates, because each SRAM is counted at 3.0 mW, the specification's figure, and the worst points lie on the SRAMs. The encoder's own IR check must keep its drop, measured to the M8 pins with four copies drawing their current, within what is left.
 
 Clocks
 ------
@@ -174,7 +174,7 @@ Each mode has models of its own, written and checked under that mode's SDC:
 
 The encoder times its scan shift through the four copies with the shift models and everything else with the functional ones.
 
-The clock tree arcs of r21's models (rising edge, no derate), each corner written in a session of its own:
+The clock tree arcs of r24's models (rising edge, no derate), each corner written in a session of its own; the shift models carry the same arcs to 0.01 ps:
 
 .. list-table::
    :header-rows: 1
@@ -184,44 +184,44 @@ The clock tree arcs of r21's models (rising edge, no derate), each corner writte
      - TT
      - FF
    * - ``clk`` earliest (``min_clock_tree_path``)
-     - 241.7
-     - 191.6
-     - 165.2
+     - 226.6
+     - 179.2
+     - 154.4
    * - ``clk`` latest (``max_clock_tree_path``)
-     - 321.0
-     - 252.7
-     - 217.4
+     - 316.2
+     - 250.7
+     - 216.9
    * - ``pclk`` earliest
-     - 159.6
-     - 127.2
-     - 109.9
+     - 171.7
+     - 135.8
+     - 116.7
    * - ``pclk`` latest
-     - 244.0
-     - 198.1
-     - 173.5
+     - 240.4
+     - 192.6
+     - 167.0
 
-``make clock-report`` on r21's final database with its own extraction, at SS with the SDC's 5% late derate, over every ``clk`` register and SRAM clock pin:
+``make clock-report`` on r24's final database with its own extraction, at SS with the SDC's 5% late derate, over every ``clk`` register and SRAM clock pin:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - r21 (SS)
+     - r24 (SS)
      - specification
    * - latest arrival (insertion delay)
-     - 352.9 ps
+     - 347.8 ps
      - 350 ps
    * - earliest arrival
-     - 280.5 ps
+     - 264.3 ps
      -
    * - skew
-     - 72.4 ps
+     - 83.5 ps
      - 80 ps
    * - SRAM clock pins
-     - 309.5 to 324.8 ps
+     - 300.2 to 320.5 ps
      -
 
-The insertion delay misses the specification by 2.9 ps and stands in the pending list; every sink over 340 ps lies behind a clock-gate clone. The models' figures are lower than the report's because they carry no derate. The sign-off's clock check (clock-pin slew and port registers' spread) did not report on r21 before its machine stopped; on r14 it passed with 42.8 ps of clock-pin slew at TT.
+The skew misses the specification by 3.5 ps and stands in the pending list; both extremes lie in one stack (``g_stack[0]``), from the tree stage's balance. The models' figures are lower than the report's because they carry no derate. The sign-off's clock check (clock-pin slew and port registers' spread) passed 16 of 16 items on r24's final database.
 
 The encoder-level sign-off counts skew only over the encoder's own registers, never over a copy's pins or registers (``signoff help levels``). The timing between the encoder's link registers and a copy's port registers is therefore checked through the models' arcs alone, and the sign-off does not judge flat timing across the two levels.
 
@@ -237,37 +237,37 @@ A port budget counts from the mean clock arrival at the block's registers. The S
      - clock
      - inside the block
      - outside (SDC)
-     - worst slack in r21
+     - worst slack in r24
    * - ``in_valid``, ``in_data``, ``out_ready``
      - ``clk``
      - 330 ps
      - 613 ps, min 0
-     - setup +8.9 ps at SS, hold +10.4 ps at FF
+     - setup +10.9 ps at SS (-1.6 ps in the sign-off), hold +5.7 ps at FF
    * - ``in_ready``, ``in_desc_ready``, ``out_valid``, ``out_data``
      - ``clk``
      - 330 ps
      - 613 ps, min 0
-     - setup +41.0 ps at SS, hold +46.3 ps at FF
+     - setup +51.3 ps at SS, hold +47.3 ps at FF
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``pclk``
      - 4 ns
      - 6 ns, min 0
-     - setup +2.916 ns at SS, hold +6.8 ps at FF
+     - setup +2.787 ns at SS, hold +8.5 ps at FF
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - ``pclk``
      - 4 ns
      - 6 ns, min 0
-     - setup +3.466 ns at SS, hold +113.5 ps at FF
+     - setup +3.251 ns at SS, hold +115.6 ps at FF
    * - ``rst_n``
      - ``clk``
      - 943 ps from the pin, clock latency ignored
      - asynchronous
-     - +698 ps at SS against the bound
+     - +746 ps at SS against the bound
    * - ``presetn``
      - ``pclk``
      - 10 ns from the pin, clock latency ignored
      - asynchronous
-     - +9.995 ns at SS against the bound
+     - +9.638 ns at SS against the bound
    * - ``scan_en``
      - ``clk`` and ``pclk``
      - held at 0 by case analysis
@@ -284,7 +284,7 @@ A port budget counts from the mean clock arrival at the block's registers. The S
      - half the period
      - timed in shift
 
-The slack column is ``make port-slack`` on r21's final database with the hand-off SPEF (OpenROAD's timing, not the sign-off's). The worst link input runs from ``in_data[84]`` to ``u_link_in/row_end_select[2]``, the worst link output from the port copy of the core reset (``u_core_reset_sync/port_rst_n[1]``) to ``out_valid``, and the worst APB input hold from ``apb_pwdata[23]`` to a held register. r14's APB input hold miss (-8.6 ps at FF) is repaired since the ECO runs its repairs. The encoder must hold ``scan_en`` and ``scan_mode`` at 0 in functional use, because the functional SDC sets both to 0 by case analysis.
+The slack column is ``make port-slack`` on r24's final database with the hand-off SPEF (OpenROAD's timing, not the sign-off's). The worst link input runs from ``in_data[72]`` to ``u_link_in/col_read_shift[4]``, the worst link output from the port copy of the core reset (``u_core_reset_sync/port_rst_n[1]``) to ``out_valid``, and the worst APB input hold from ``apb_pwdata[16]`` to a held register. The sign-off's own extraction and timing read the worst link input 12.5 ps lower, at -1.6 ps, and that path stands in the pending list with the block's other setup miss. The encoder must hold ``scan_en`` and ``scan_mode`` at 0 in functional use, because the functional SDC sets both to 0 by case analysis.
 
 ``clk`` and ``pclk`` are asynchronous. The block crosses between them only through its own synchronizers and held registers, so the encoder needs no relation between the two clocks. ``pclk`` may stop between transfers; the fall of ``STATUS[0]`` and an automatic commit after ``rst_n`` then wait until it runs again.
 
@@ -322,12 +322,8 @@ In the shift mode (``constraints/mvref_shift.sdc``) the tester holds ``scan_mode
    * - chain
      - ports
      - clock
-     - flops in r21
-   * - 0
-     - ``scan_in[0]`` to ``scan_out[0]``
-     - ``clk``
-     - 3,765
-   * - 1 to 7
+     - flops in r24
+   * - 0 to 7
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
      - 3,766 each
@@ -336,7 +332,7 @@ In the shift mode (``constraints/mvref_shift.sdc``) the tester holds ``scan_mode
      - ``pclk``
      - 736
 
-Each scan flop is an ``SDFH`` cell, which has only QN, so a bit applied before edge j comes out after edge j + L - 1, inverted when the chain length L is odd (chain 0 in r21). The flops of the synchronizers and reset port copies (17 in r21) join no chain.
+Each scan flop is an ``SDFH`` cell, which has only QN, so a bit applied before edge j comes out after edge j + L - 1, inverted when the chain length L is odd (no chain in r24). The flops of the synchronizers and reset port copies (17 in r24) join no chain.
 
 The scan stage writes ``reports/scan_chains.txt`` in the build folder. Each chain starts with a line ``chain N scan_in[N] scan_out[N] domain CLOCK length L wire W um``, followed by its flops in shift order, one instance name a line, indented by two spaces, the first being the flop whose SI is ``scan_in[N]``. A line ``non-scan K`` and one line for each flop left out (instance, cell, reason) close the file. The clock tree stage then reorders the flops of each chain by clock net, with the same ports and lengths, and writes the order of the routed block to ``reports/4_1_scan_order.txt`` (a line ``chain N scan_in[N] scan_out[N] length L``, then one line a flop with its instance and clock net). Patterns must follow that second file.
 
@@ -345,5 +341,5 @@ Estimates and checks not run
 
 - All four SRAMs are the kit's ``fakeram_256x64``, which has only a typical Liberty view. Each path that touches them is timed with that view and a 10% derate at every corner, so those paths are estimates. No port path passes through an SRAM.
 - SRAM power is taken as the specification's 3 mW each, so the power and IR figures above are estimates.
-- The Liberty models of r21 agree with the routed block within 0.01 ps in every arc at SS, TT and FF (``make views-check``, 338 input setup, 336 input hold and 834 clock-to-output rows a corner on each side).
-- The encoder-level sign-off needs the block's own run to say SIGNOFF PASS on the same GDS and RTL (``signoff help levels``), and the encoder's configuration needs a ``[[macro]]`` entry for ``fakeram_256x64`` as well as for ``mvref``. The sign-off run of r21 did not end in SIGNOFF PASS.
+- The Liberty models of r24 agree with the routed block within 0.01 ps in every arc at SS, TT and FF (``make views-check``): the functional models in 338 input setup, 336 input hold and 834 clock-to-output rows a corner on each side, the shift models in 360, 358 and 852, the scan inputs, ``scan_en`` against each clock and the scan outputs among them.
+- The encoder-level sign-off needs the block's own run to say SIGNOFF PASS on the same GDS and RTL (``signoff help levels``), and the encoder's configuration needs a ``[[macro]]`` entry for ``fakeram_256x64`` as well as for ``mvref``. The sign-off run of r24 did not end in SIGNOFF PASS.

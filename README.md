@@ -10,47 +10,45 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. The last run with a sign-off is r21 (`runs/r21_closing.rst`): the RTL of commit 6209cb3, the stages to the detailed route of commit a3bab1a, the ECO of commit d8addbc, and finish, GDS, sign-off and own checks at commit 6fc1cdb. Its detailed route and the ECO's reroute of the whole block each ended with no router violation. Extracted after the ECO, setup misses by 13.25 ps at SS (on the enable of the context's clock-gate clones) and hold meets at FF (+2.04 ps). Its sign-off (`signoff run signoff/mvref.toml --record -j 12`) was still running when the machine was shut down about two hours in: by then it had passed 20 checks, drc and lvs among them, failed electrical and left slack open, and routing, clocks, sdc, exceptions, constrained and goals had not reported. `runs/signoff.csv` is therefore still the record of r14's whole run (`runs/r14_signoff.txt`). Since r21 the RTL has one fix (commit 4d0909b: a window prefetched before a restart of the tile was made active in the next frame) and the shift mode times `scan_en` (commits 6f7102e and a19a4eb), so r21's database no longer carries the design. Run r24 (`runs/r24_closing.rst`, section Runs r22 to r24) takes both through the flow from an empty build folder; it reached a final database and GDS with no router violation (after its ECO, setup -3.05 ps at SS and hold +3.04 ps at FF on the flow's extraction, 47 pins over their slew limit), and `make signoff` has not run on it yet. Release 1.0 has not been made (`doc/release.rst`). Figures come from r21 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The last sign-off is that of run r24 (`runs/r24_closing.rst`, section Sign-off on the final database): the RTL of commit 4d0909b, the shift SDC of commit a19a4eb and the flow of commit 0a276ac from an empty build folder, judged by `make signoff` at commit 3787f65. It ended in `SIGNOFF FAIL`: 25 checks passed, drc, lvs, routing, rtl, clocks, sdc, constrained and ir among them; crossings failed, and slack and electrical are open with rows in `signoff/pending`. The crossings failure was the sign-off configuration's (the reset entries named the functional mode only, and the shift mode now times `scan_en`); commit 1f2478f mends it, and the crossings check alone then passed on the same database (`runs/r24_signoff_crossings.txt`). `runs/signoff.csv` is that run's record. Every own check passed on the final database but the clock report (skew 83.5 ps against 80 ps). Release 1.0 has not been made (`doc/release.rst`). Figures come from r24 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
-Verdicts of r21's sign-off, as its log printed them before the stop:
+Verdicts of r24's sign-off (`runs/r24_signoff.txt`):
 
 | check | verdict | figure or cause |
 |---|---|---|
-| lock, size, design, structure, bench, placement, coverage, equiv, mutants, grid, gatesim, power, crossings, macros, parasitics, corners | pass | |
-| drc | pass | three parts on 152 of 756 windows; 88,285 markers in 17 rules that the stock cells break, which it does not judge |
+| lock, size, design, structure, bench, coverage, equiv, mutants, grid, gatesim, macros, parasitics, corners, placement, power, exceptions, constrained, clocks, sdc, routing, goals | pass | |
+| drc | pass | three parts on 152 of 756 windows; 85,975 markers in 18 rules that the stock cells break, which it does not judge |
 | lvs | pass | seven parts |
-| rtl | pass | seven parts; 133 of 95,546 compare points rest on random cycles |
-| ir | pass | VDD 0.96% (6.71 mV), VSS 1.03% (7.21 mV) at TT |
-| electrical | fail | 260 pins over their slew limit at SS, worst 0.486 ns against 0.32 ns: clock-gate SE pins on scan-enable nets that the global route's repair took for constants, and one 52-load net; fixed in the flow of commit 1720fa4, not yet routed |
-| slack | open | setup -13.251 ps in func at SS on 86 of 64,998 endpoints; every hold scene met, shift included |
-| routing, clocks, sdc, exceptions, constrained, goals | not reported | still running at the stop; on r14 clocks, sdc, exceptions, constrained and goals passed and routing failed on that run's unfinished route |
+| rtl | pass | seven parts; 131 of 95,547 compare points rest on random cycles |
+| ir | pass | VDD 0.97% (6.81 mV), VSS 0.69% (4.85 mV) at TT; static, ideal supplies on the 24 VDD and 25 VSS pin straps on M8 |
+| crossings | fail | 8 of 9: the raw resets into their synchronizers in the shift mode had no entry; passes 9 of 9 with commit 1f2478f (`signoff run --only crossings`) |
+| slack | open | setup -3.047 ps in func at SS on 2 of 64,710 endpoints; every hold scene met (+3.0 ps at FF), shift included |
+| electrical | open | 46 pins over their slew limit at SS (47 at FF), all on one 77-load net of the context's clock-gate SE pins, worst 0.407 ns against 0.32 ns |
 
 Closed:
-- Specification, interface note (the outcome and the covering bench run wherever two requests meet, with the admission rule cycle by cycle), review table (R1 to R13, I5.1 to I5.6, M1 to M7), test plan and integration notes (`doc/integration.rst`, with r21's figures).
+- Specification, interface note (the outcome and the covering bench run wherever two requests meet, with the admission rule cycle by cycle), review table (R1 to R13, I5.1 to I5.6, M1 to M7), test plan and integration notes (`doc/integration.rst`, with r24's figures).
 - Reference model and the ten generated bench runs, with directed cases D1 to D14, the short-stall run, accesses in the first cycle after each reset, and an admission check that predicts `in_desc_ready` in every cycle; full-size RTL of every unit (LANES = 4).
 - `make test` passes at this commit: the bench in all eleven runs, coverage 99.8% of lines (1,689 of 1,692) and 99.6% of branches (548 of 550), mutants 29 of 30 and control mutants 20 of 20 (run at commit 20b7c9a, whose RTL and bench this commit keeps). The run `restart` fails on the RTL before commit 4d0909b. The one survivor (the context read step in `rtl/link_in.sv`) is proved to change no output of mvref by `make mutant-proofs`, which CI runs. The four-state reset simulation passes (`make reset-x`).
 - Throughput 2.000 cycles per list; latency 23 cycles in every run but one, 24 in the short-stall run (limit 24).
-- Size: 195,084 logic cells in r16's synthesis against the 300,000 that the size check allows for the planned 200,000 (`doc/plan.rst`, section Size); the size check passed again on r21.
-- Detailed routing to completion: r19, r20 and r21's route, and r21's ECO reroute, each end with no router violation after six or seven iterations (85 min at twelve threads on jemalloc). r21's sign-off passed drc and lvs on that route.
-- Hold at SS and FF in both modes (r21's sign-off), IR drop (VDD 0.96%, VSS 1.03% against 2%), crossings and the RTL check on the routed netlist (r21).
-- Clock skew routed and extracted: 72.4 ps against 80 ps (r21, `make clock-report`); r24's tree misses it (Open).
-- Outline: die 134.460 x 530.820 um (71,373 um2, under the die area goal of 72,400 um2), 53.1% utilization routed, aspect 3.95 (r21, `make floorplan-final`).
-- Own checks on r21's final database: hand-off views within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`), abutment of a copy and its mirror image (no short, no marker that neither copy has alone), scan flush of the final netlist, SLVT 24.52% of the cells, outline, pins and chains.
+- Size: 195,084 logic cells in r16's synthesis against the 300,000 that the size check allows for the planned 200,000 (`doc/plan.rst`, section Size); the size check passed again on r24 (213,372 cells in synthesis).
+- Detailed routing to completion: r24's route and its ECO's reroute each end with no router violation after eight and six iterations (87 and 83 min at twelve threads on jemalloc), as did r19 to r23's routes. r24's sign-off passed drc, lvs and routing on the rerouted block.
+- In r24's sign-off: hold at SS, TT and FF in both modes (+3.0 ps at FF at worst), setup in the shift mode with `scan_en` timed against both clocks, the clock check (16 of 16), sdc, exceptions and constrained, IR drop, and the RTL check on the routed netlist; crossings with commit 1f2478f.
+- Clock insertion delay routed and extracted: 347.8 ps against 350 ps (r24, `make clock-report`); its skew misses (Open).
+- Outline: die 134.460 x 531.360 um (71,447 um2, under the die area goal of 72,400 um2), 52.5% utilization routed, aspect 3.95 (r24, `make floorplan-final`).
+- Own checks on r24's final database: hand-off views of both modes within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`; the shift models' scan and `scan_en` arcs among them), abutment of a copy and its mirror image (no short, no marker that neither copy has alone), scan flush of the final netlist, four-state reset simulation, the proof of the surviving mutant, SLVT 24.45% of the cells, outline, pins and chains.
 - The flow repeats exactly through the shift-mode hold stage: r17 to r20 gave the same figures to the picosecond there, each on a machine of its own. Global routing does not (next list).
-- A stopped detailed route resumes from its last complete iteration (commit b7211bb) and a stopped ECO keeps its finished rounds (commit 1ca4047); a stage runs again when the content of its inputs or the output of the stage before it changes (commit c4011e2).
+- A stopped detailed route resumes from its last complete iteration (commit b7211bb) and a stopped ECO keeps its finished rounds (commit 1ca4047); a stage runs again when the content of its inputs or the output of the stage before it changes (commit c4011e2). `make signoff` at commit 3787f65 kept every stage of r24's build folder and went straight to the sign-off.
 
 Open (each sign-off miss stands in `signoff/pending` with its figure):
-- r24 is not signed off: `make signoff` and most own checks (`make views-check` with the shift models among them) have not run on its final database; `make floorplan-final` and `make vt-share` passed on it, and `make clock-report` failed on skew (83.5 ps against 80 ps). Until they have, the restart fix and the shift-mode timing of `scan_en` are in the routed database but not signed off, and the shift models have been checked only on a small stand-in (`doc/testplan.rst`, the views-check row).
-- Slack: r24 routed, before its ECO, misses setup by 26.327 ps at SS on 162 endpoints in the sign-off's timing (worst in the sort, `u_sort/g_state_slice[6].select_n[4]` to `ranked_mv[236]`) and hold by 6.257 ps at FF on 31 endpoints in both modes (`u_ctx/above_window_n`). The ECO's repair reached +9.57 ps setup and +5.01 ps hold on its estimate, short of its 15 ps setup margin. r21's sign-off after its ECO read -13.251 ps, on the enable of the context's activation-gate clones, a structural path not yet changed.
-- Electrical: r24 routed, before its ECO, has 33 pins over their slew limit at SS (28 at TT, 36 at FF) in the sign-off, all clock-gate SE pins of the context's cell gates on the scan-enable net, worst 0.347 ns against 0.32 ns. The ECO's design repair inserted 62 buffers on 43 nets and still counted 51 pins over on its estimate on the global route (r23's counted 0).
-- Clock tree: r24's final database has 347.8 ps of insertion delay (limit 350, met for the first time) and 83.5 ps of skew (limit 80), both extremes in one stack (`make clock-report`; 347.2 ps and 82.6 ps before the ECO). r23's read 353.0 ps and 75.7 ps, r21's 352.9 ps and 72.4 ps. The tree stage's balance between ungated branches of one unit is where it can be mended (`runs/r23_closing.rst`, What is next).
-- Routing, sdc, exceptions, constrained and goals have not been judged by the sign-off on a complete route. Its clock check passed 16 of 16 items on r24's route before the ECO (clock-pin slew 44.4 ps at TT, port-register skew within bounds in both modes), and its early run on r24's global placement passed sdc, exceptions and constrained.
+- Slack: r24's final database misses setup by 3.047 ps at SS on 2 of 64,710 endpoints in the sign-off (in the sort, `u_sort/g_state_slice[2].select_n[7]` to `ranked_mv[111]`, and the link input `in_data[72]` to `u_link_in/col_read_shift[4]` at -1.6 ps). The ECO's repair reached +9.57 ps on its estimate, short of its 15 ps margin, and lost 12.6 ps to its reroute.
+- Electrical: 46 pins over their slew limit at SS and TT, 47 at FF, in both modes, all on one net of 77 loads (76 SE pins of the context's clock-gate clones), worst 0.407 ns against 0.32 ns. The driver's slope is 23 ps, so the wire's RC makes it. Before the ECO the same pins were 33 over, worst 0.347 ns; the ECO's design repair put a second buffer into that net and left 77 loads behind it (`runs/r24_closing.rst`).
+- Clock tree: skew 83.5 ps against 80 ps on r24's final database, both extremes in one stack (`make clock-report`; 82.6 ps before the ECO). r23's routed tree read 75.7 ps and r21's 72.4 ps. The tree stage's balance between ungated branches of one unit is where it can be mended (`runs/r23_closing.rst`, What is next).
 - Router memory: the route and the ECO's reroute peak at about 49 GB resident with up to 25.8 GB swapped (r21's ECO; r24's route 17.8 GB) on a machine of 47.2 GB, at any thread count, because OpenROAD's router keeps every routed tile of a checkerboard group until the group is written back. Nothing else heavy may run beside it.
 - The ECO's setup repair does not reach its 15 ps margin on every run: r23's ended at +15.03 ps in 46 minutes, r24's at +9.57 ps in 24 minutes, each on the worst fifth of the endpoints under the margin (`ECO_TNS_END_PERCENT`, commit 4e1a4df). `repair_timing -max_iterations` does not bound it (r22's repair of all 648 endpoints had not ended after 75 minutes).
 - The ECO's incremental global route may leave overflow (r23: GRT-0116, then GRT-0115 once allowed); its guides serve the full reroute. OpenROAD writes no congestion report in that mode, so the overflow has no figure.
 - Global routing does not repeat: on the same database r18, r19 and r20 ended its repair at -0.16, -3.68 and -0.81 ps, from first routes whose layer usage already differed (`runs/r20_closing.rst`); r22 and r23, from the same tree on other machines, at -2.52 and -1.55 ps.
-- CI took 28.8 minutes (1,726 s) at its last landing, against its 20-minute aim. The flow through global placement sets that time: synthesis about 12 minutes, the power grid 3 and global placement 10 on eight threads (r24's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
-- `make signoff` from a clean checkout does not fit six hours, nor one working session. In r24 the stages to global routing took 2 h 2 min (synthesis about 12 min, placement with repair 17 min, the tree with repair 18 min, global routing with repair 54 min), the detailed route 87 min and the ECO's extraction and repair 26 min; r21's ECO reroute took 85 min and its report round 7 min, and the sign-off takes about 2 h 40 min on 12 to 14 cores, most of it the routing check (r14). The own checks run beside the sign-off. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's, r21's, r22's and r23's build folders did not.
+- CI took 32.0 minutes (1,918 s) at its last landing, against its 20-minute aim. The flow through global placement sets that time: synthesis about 12 minutes, the power grid 3 and global placement 10 on eight threads (r24's stage times). The bench, coverage, mutants, the reset simulation and the mutant proof run beside it.
+- `make signoff` from a clean checkout does not fit six hours, nor one working session. In r24 the stages to global routing took 2 h 2 min (synthesis about 12 min, placement with repair 17 min, the tree with repair 18 min, global routing with repair 54 min), the detailed route 87 min, the ECO's extraction and repair 26 min and its reroute 83 min, and the sign-off 2 h 24 min on 12 cores (most of it the routing check), with the own checks beside it. A stopped route resumes from its last snapshot and a stopped ECO from its last finished round, so the flow can span sessions when the build folder survives; r19's, r21's, r22's and r23's build folders did not, r24's did.
 
 ## Runs r22 to r24
 
@@ -68,27 +66,28 @@ Run r24 (`runs/r24_closing.rst`) takes the RTL with the restart fix (commit 4d09
 | pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO | 37 before the ECO |
 | ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate | 15 ps margin on the worst 78 of 392 endpoints: 24 min, +9.57 ps on its estimate (margin not met), 51 pins still over their slew limit on its estimate |
 | ECO route and result (flow's extraction) | 0 markers after 7 iterations, 85 min; setup -13.25 ps, hold +2.04 ps | no ECO round | route stopped with the session | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.4 GB swapped; setup -3.05 ps, hold +3.04 ps, 47 pins over their slew limit |
+| sign-off on the final database | setup -13.251 ps on 86 endpoints, 260 pins over their slew limit at SS; stopped with the machine before six checks reported | none | none | setup -3.047 ps on 2 endpoints, hold +3.041 ps, 46 pins over their slew limit at SS; `SIGNOFF FAIL` on crossings (the configuration's, mended in commit 1f2478f), slack and electrical open |
 
-r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and routed it again with no violation in 83 minutes; finish and GDS followed (`runs/r24_closing.rst`). Its build folder holds the final database, so `make signoff` at this commit starts at the sign-off when that folder survives.
+r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and routed it again with no violation in 83 minutes; finish and GDS followed (`runs/r24_closing.rst`). Its build folder survived to the next session, where `make signoff` at commit 3787f65 kept every stage and judged the final database (section Status).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.943 ns at SS, hold at SS and FF | after the ECO: setup -13.251 ps at SS on 86 endpoints, every hold scene met in both modes (sign-off, r21); before the ECO: setup -28.68 ps, hold -8.89 ps (flow's extraction, r20) | r21, r20 |
-| throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, r14 sign-off |
+| clock | 0.943 ns at SS, hold at SS and FF | setup -3.047 ps at SS on 2 of 64,710 endpoints; every hold scene met in both modes, +3.0 ps at FF (sign-off on the final database) | r24 |
+| throughput | at most 2.0 cycles per list | 2.000 (workload); 3.794 with single 64x64 superblocks (reported only) | bench, r24 sign-off |
 | latency | at most 24 cycles | 23 in the workload, 24 at worst (short-stall run) | bench, 44e2b66 |
-| cells | about 50,000 in the specification; 200,000 planned at the RTL freeze (size check: 300,000) | 195,084 logic cells (sign-off's size check); 212,159 cells in all (synthesis) | r16 |
-| utilization | 52% | 53.1% routed (37,140 um2 of cells and SRAMs) | r21 |
-| outline | about 4 times taller than wide; die area at most 72,400 um2 | die 134.460 x 530.820 um (3.95), 71,373 um2 | r21 |
-| pins | links north and south in matched order, APB and scan west | met on the final database (own check) | r21 |
-| budgets | 330 ps north and south, APB 4 ns | worst port slack on the final database (`make port-slack`): link inputs +8.9 ps setup, +10.4 ps hold; link outputs +41.0 ps, +46.3 ps; APB +6.8 ps hold at worst | r21 |
-| skew, insertion delay | 80 ps, 350 ps | 72.4 ps, 352.9 ps routed and extracted (own script); 65.5 ps, 348.5 ps after the tree with estimated wires (r18 to r20); r24's final database: 83.5 ps, 347.8 ps | r21, r24 |
-| layers | M1 to M7 signal | routing uses M2 to M7, the clock M6 and M7 | r21 |
-| IR drop | 2% per rail | VDD 0.96% (6.71 mV), VSS 1.03% (7.21 mV) at TT (sign-off) | r21 |
-| SLVT share | at most 32% of cells | 24.52% of the final netlist's 224,494 cells (own script) | r21 |
-| Liberty models | within 10 ps of the routed macro | within 0.01 ps at SS, TT and FF (`make views-check`), estimates for the typical-only SRAM view | r21 |
-| abutment | a copy and its mirror image abutted on their east edges pass DRC with no short across the seam | no short and no marker in the pair that neither copy has alone (`make abutment`) | r21 |
+| cells | about 50,000 in the specification; 200,000 planned at the RTL freeze (size check: 300,000) | 195,084 logic cells (sign-off's size check, r16); 213,372 cells in all in r24's synthesis, whose size check passed | r16, r24 |
+| utilization | 52% | 52.5% routed (33,932 um2 of cells, 2,809 um2 of SRAMs) | r24 |
+| outline | about 4 times taller than wide; die area at most 72,400 um2 | die 134.460 x 531.360 um (3.95), 71,447 um2 | r24 |
+| pins | links north and south in matched order, APB and scan west | met on the final database (own check) | r24 |
+| budgets | 330 ps north and south, APB 4 ns | worst port slack on the final database (`make port-slack`, OpenROAD's timing with the hand-off SPEF): link inputs +10.9 ps setup (-1.6 ps in the sign-off), +5.7 ps hold; link outputs +51.3 ps, +47.3 ps; APB +8.5 ps hold at worst | r24 |
+| skew, insertion delay | 80 ps, 350 ps | 83.5 ps, 347.8 ps routed and extracted (own script) | r24 |
+| layers | M1 to M7 signal | routing uses M2 to M7, the clock M6 and M7 | r24 |
+| IR drop | 2% per rail | VDD 0.97% (6.81 mV), VSS 0.69% (4.85 mV) at TT, worst at the SRAMs (sign-off) | r24 |
+| SLVT share | at most 32% of cells | 24.45% of the final netlist's 222,085 cells (own script) | r24 |
+| Liberty models | within 10 ps of the routed macro | within 0.01 ps at SS, TT and FF in both modes (`make views-check`), estimates for the typical-only SRAM view | r24 |
+| abutment | a copy and its mirror image abutted on their east edges pass DRC with no short across the seam | no short and no marker in the pair that neither copy has alone (`make abutment`) | r24 |
 
 ## Hand-off views
 
@@ -110,14 +109,14 @@ Every model is an estimate, because the SRAM macro (`fakeram_256x64`) has a sing
 
 The hand-off SDCs stand alone. They hold the clocks, port budgets, driving cells, loads, case analysis, derates and exceptions as plain commands and source no file. The source SDCs call the sign-off's clock arrival procedure (`at_mean_arrival`) for the register that each port budget refers to, and the hand-off SDCs name the registers that it chose on the final database at SS. `scripts/check_handoff_sdc.py` rejects an SDC that sources a file, calls that procedure or uses Tcl variables or control flow, and compares the slack of a session under the hand-off SDC with that under the source SDC.
 
-Checks of the views on run r14 (its final database, views built in a separate build folder):
+Checks of the views on run r24's final database (own checks beside its sign-off, `runs/r24_closing.rst`):
 
 | check | result |
 |---|---|
 | LEF against GDS (`scripts/check_abstract.py`) | PASS: 622 signal pins (west 105, north 131, south 386) each on its edge and layer with its GDS label; M1 to M8 metal under the obstructions; no shape of any GDS layer or LEF rectangle past the die |
-| SDC, functional mode at SS | PASS: setup -41.852 ps worst and -2,548.112 ps total, hold +15.322 ps worst, the same under both SDCs |
-| SDC, shift mode at SS | PASS: setup +3,924.976 ps worst, hold -3.792 ps worst and -5.696 ps total, the same under both SDCs |
-| Liberty models against the routed macro (`make views-check`, the specification's 10 ps) | PASS at SS, TT and FF: at each corner 338 input setup rows, 336 input hold rows and 834 clock-to-output rows on the late and on the early side, every one within 0.01 ps |
+| SDC, functional mode at SS | PASS: setup -3.047 ps worst and -4.695 ps total, hold +25.822 ps worst, the same under both SDCs |
+| SDC, shift mode at SS | PASS: setup +467.920 ps worst, hold +25.822 ps worst, the same under both SDCs |
+| Liberty models against the routed macro (`make views-check`, the specification's 10 ps) | PASS at SS, TT and FF in both modes: at each corner 338 input setup rows, 336 input hold rows and 834 clock-to-output rows of the functional models, and 360, 358 and 852 of the shift models, on the late and on the early side, every one within 0.01 ps |
 
 The LEF and SDC checks were seen to fail on bad inputs: a LEF with one pin on M3, one pin moved 1 um inside the die and the M3 obstruction cut back to x = 100 um, with a GDS that had a layer 31 box reaching 0.9 um past the east edge (six faults), and the source `constraints/mvref_func.sdc` with slack figures 1 ps apart (six faults). Note that the SDC figures come from OpenROAD's extraction, not from the sign-off's, so they are not the sign-off's slack. On two threads a corner's model took 10 to 13 minutes and 3.4 GB, the extraction 2.5 minutes, and each SDC session about 2.5 minutes and 4.1 GB.
 
