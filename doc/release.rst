@@ -4,7 +4,7 @@ mvref release 1.0
 State of the release
 --------------------
 
-Release 1.0 has not been made. Its release run, one ``make signoff`` from a clean checkout at the release commit with ``runs/signoff.csv`` recorded from it, does not fit one working session on the project's machine (15 cores, 48 GB): the flow took about 5 h 20 min to the GDS in r24 and the sign-off 2 h 24 min (README, section Status). The best routed database so far is that of run r24 (``runs/r24_closing.rst``), which carries the RTL with the fix of commit 4d0909b and the shift-mode constraints of commit a19a4eb. ``make signoff`` judged it in a later session with the build folder kept, and it is not signed off (setup at SS and slew on one net are open). The figures below are r24's. No release commit has been chosen and no tag ``v1.0`` has been set.
+Release 1.0 has not been made. Its release run, one ``make signoff`` from a clean checkout at the release commit with ``runs/signoff.csv`` recorded from it, does not fit one working session on the project's machine (15 cores, 48 GB): the flow took about 5 h 20 min to the GDS in r24 and the sign-off 2 h 24 min (README, section Status). The best routed database so far is that of run r24 (``runs/r24_closing.rst``), which carries the RTL with the fix of commit 4d0909b and the shift-mode constraints of commit a19a4eb. ``make signoff`` judged it in a later session with the build folder kept, and it is not signed off: the run at commit 27cffba ended in SIGNOFF OPEN (setup at SS and slew on one net are open). The figures below are r24's. No release commit has been chosen and no tag ``v1.0`` has been set.
 
 What 1.0 contains
 -----------------

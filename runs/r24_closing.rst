@@ -269,7 +269,9 @@ Own checks beside it (``logs/own_checks.log``): all passed but ``make clock-repo
 - ``make abutment``: no short and no DRC marker in the pair that neither copy has alone (877 s).
 - ``make mutant-proofs``: pass.
 
-Run at the same build folder afterwards: ``make port-slack`` (section Port slack, when it is recorded there).
+Run at the same build folder afterwards: ``make port-slack`` (link inputs +10.9 ps setup at SS, which the sign-off reads at -1.6 ps; the integration notes' port budget table).
+
+A second ``make signoff`` at commit 27cffba (the crossings entries of commit 1f2478f and the pending rows at the figures above) ran from 07:57 to 10:22 UTC on the same build folder and kept every stage. It ended in ``SIGNOFF OPEN``: 26 checks passed, crossings among them (9 of 9), and slack and electrical are open with the same figures (``r24_signoff_27cffba.txt``). Its ``runs/signoff.csv`` equals the first run's. The own checks beside it gave the same verdicts (all pass but ``make clock-report``).
 
 What is next
 ------------

@@ -10,7 +10,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 
 ## Status
 
-The design is **not signed off**. The last sign-off is that of run r24 (`runs/r24_closing.rst`, section Sign-off on the final database): the RTL of commit 4d0909b, the shift SDC of commit a19a4eb and the flow of commit 0a276ac from an empty build folder, judged by `make signoff` at commit 3787f65. It ended in `SIGNOFF FAIL`: 25 checks passed, drc, lvs, routing, rtl, clocks, sdc, constrained and ir among them; crossings failed, and slack and electrical are open with rows in `signoff/pending`. The crossings failure was the sign-off configuration's (the reset entries named the functional mode only, and the shift mode now times `scan_en`); commit 1f2478f mends it, and the crossings check alone then passed on the same database (`runs/r24_signoff_crossings.txt`). `runs/signoff.csv` is that run's record. Every own check passed on the final database but the clock report (skew 83.5 ps against 80 ps). Release 1.0 has not been made (`doc/release.rst`). Figures come from r24 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
+The design is **not signed off**. The last sign-off is that of run r24 (`runs/r24_closing.rst`, section Sign-off on the final database): the RTL of commit 4d0909b, the shift SDC of commit a19a4eb and the flow of commit 0a276ac from an empty build folder, judged by `make signoff` at commit 3787f65. It ended in `SIGNOFF FAIL`: 25 checks passed, drc, lvs, routing, rtl, clocks, sdc, constrained and ir among them; crossings failed, and slack and electrical are open with rows in `signoff/pending`. The crossings failure was the sign-off configuration's (the reset entries named the functional mode only, and the shift mode now times `scan_en`); commit 1f2478f mends it, and the crossings check alone then passed on the same database (`runs/r24_signoff_crossings.txt`). A second `make signoff` at commit 27cffba (crossings mended, pending rows at this run's figures), 07:57 to 10:22 UTC on the same build folder, ended in `SIGNOFF OPEN`: 26 checks passed, crossings among them, and slack and electrical open on the same figures (`runs/r24_signoff_27cffba.txt`). `runs/signoff.csv` is its record, equal to the first run's. Every own check passed on the final database but the clock report (skew 83.5 ps against 80 ps). Release 1.0 has not been made (`doc/release.rst`). Figures come from r24 unless another run is named beside them, and `runs/runs.rst` gives each run's commit. The RTL is frozen (`doc/plan.rst`, section RTL freeze); each change since names the report or failing test that called for it.
 
 Verdicts of r24's sign-off (`runs/r24_signoff.txt`):
 
