@@ -66,7 +66,7 @@ Run r24 (`runs/r24_closing.rst`) takes the RTL with the restart fix (commit 4d09
 | pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO | 37 before the ECO |
 | ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate | 15 ps margin on the worst 78 of 392 endpoints: 24 min, +9.57 ps on its estimate (margin not met), 51 pins still over their slew limit on its estimate |
 | ECO route and result (flow's extraction) | 0 markers after 7 iterations, 85 min; setup -13.25 ps, hold +2.04 ps | no ECO round | route stopped with the session | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.4 GB swapped; setup -3.05 ps, hold +3.04 ps, 47 pins over their slew limit |
-| sign-off on the final database | setup -13.251 ps on 86 endpoints, 260 pins over their slew limit at SS; stopped with the machine before six checks reported | none | none | setup -3.047 ps on 2 endpoints, hold +3.041 ps, 46 pins over their slew limit at SS; `SIGNOFF FAIL` on crossings (the configuration's, mended in commit 1f2478f), slack and electrical open |
+| sign-off on the final database | setup -13.251 ps on 86 endpoints, 260 pins over their slew limit at SS; stopped with the machine before six checks reported | none | none | setup -3.047 ps on 2 endpoints, hold +3.041 ps, 46 pins over their slew limit at SS; `SIGNOFF FAIL` on crossings (the configuration's, mended in commit 1f2478f), slack and electrical open; at commit 27cffba `SIGNOFF OPEN` on slack and electrical |
 
 r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and routed it again with no violation in 83 minutes; finish and GDS followed (`runs/r24_closing.rst`). Its build folder survived to the next session, where `make signoff` at commit 3787f65 kept every stage and judged the final database (section Status).
 
