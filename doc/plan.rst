@@ -437,6 +437,7 @@ The tree is built after detailed placement from the ``clk`` pin on the west edge
 
 - Synthesis gives one clock gate per load enable, and the registers behind one gate spread over up to 250 um of the outline (a context cell's 62 registers, for example). Before the tree is built, every gate is split into clones by the location of its registers, at most 20 registers within 20 um each, so that every gate sits at the leaf level next to its registers. The clones are ``ICGx4`` (SLVT) and take the enable and test enable of their gate. On the placement of run r13 this makes 2,924 clones from 112 gates, a median of four registers each.
 - The tree builder counts clock gates as macros and puts them on a tree of their own, balanced to the gates' clock pins and not to the registers behind them. The tree is therefore built without insertion delays, so that the gate clones and the free registers share one tree.
+- The builder sets the clones' clock pins level with the free registers, so a register behind a clone arrives one clone delay later than a free one. After the tree is built, the free registers of each leaf net go behind one balance buffer (``BUFx8``, SLVT, on a net ``clkbal_<clock>_<n>_net``) at their centroid, on both clocks, wherever their latest arrival plus 30 ps stays within the clock's latest register; a buffer that overshoots once the tree is timed again is taken out. ``CLOCK_BALANCE_CELL`` and ``CLOCK_BALANCE_DELAY`` in ``flow/settings.mk`` set the cell and the delay.
 - The four SRAM clock pins are left out of the build and each is connected afterwards to the nearest leaf net of the ungated ``clk`` tree.
 - After the tree, the functional SDC is read again with propagated clocks, and setup and hold are repaired at both corners. Hold in shift mode (the chains' QN to SI paths, which the functional SDC does not time) is repaired in a stage of its own with the shift SDC.
 - Insertion delay and skew are measured by our own script (``make clock-report``) over every clk register and SRAM clock pin at SS, as the late arrival with the 5% derate.
