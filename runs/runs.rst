@@ -267,12 +267,12 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with the
      - 36,893 um2 after global routing, 53%
      - ``r25_closing.rst``
    * - r26
-     - 4d0909b (RTL), r24's stages to detailed placement, tree stage of 9722229
-     - tree and shift-mode hold stages complete (as r25's); global routing stopped with the session (``r26_closing.rst``, section Status)
-     - -0.00759 after the tree
-     - -0.02177 after the tree
-     - +0.0049 at FF after the tree
-     - -
-     - -
-     - -
+     - 4d0909b (RTL), r24's stages to detailed placement, flow of 9722229 from the tree stage; timing checks at 7cd1612
+     - final database and GDS; sign-off's timing checks alone (slack and electrical open); whole sign-off not run
+     - -0.00759 after the tree; -0.01877 after global routing; -0.02585 routed and extracted before the ECO (flow's extraction); +0.0133 on the ECO repair's estimate; -0.0045 after the ECO (flow's extraction and sign-off, 4 endpoints)
+     - -0.178 after global routing; -0.978 before the ECO; -0.0104 after the ECO (sign-off)
+     - +0.0049 at FF after global routing; -0.0047 before the ECO; +0.0012 after the ECO (flow's extraction and sign-off, both modes)
+     - 0 on every layer after global routing (M3 57.1%)
+     - router: 0 markers after five iterations (90 min, 48.9 GB resident, 17.3 GB swapped); ECO reroute 0 markers after five iterations (98 min, 18.2 GB swapped); 2 pins over their slew limit at SS after the ECO (sign-off)
+     - 36,893 um2 after global routing, 53%; 52.7% routed
      - ``r26_closing.rst``
