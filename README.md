@@ -13,7 +13,7 @@ The specification is `doc/plan.rst` (function, architecture, memories, clocks, b
 The design is **not signed off**. The current layout is run r26's final database (`runs/r26_closing.rst`): the RTL of commit 4d0909b and the shift SDC of commit a19a4eb, placed by the flow of commit 0a276ac, and laid out from the clock tree on by the flow of commit 9722229, whose tree stage puts the free registers of each leaf net behind one balance buffer (`doc/plan.rst`, section Clock tree). Every figure names its run; r26's were measured at commit 7cd1612, whose flow and check scripts this commit keeps. On r26's final database:
 
 - `make clock-report` passes: insertion delay 349.1 ps against 350 ps, skew 70.5 ps against 80 ps (routed wires extracted with the kit's rules, the SPEF read with no reader warning).
-- The sign-off's timing checks alone (`signoff run signoff/mvref.toml --only slack,electrical,clocks,parasitics,corners`, `SIGNOFF PARTIAL`; `runs/r26_signoff_timing.txt`): setup in the functional mode at SS misses by 4.503 ps on 4 of 64,710 endpoints (10.44 ps in all), three of them into the sort's `ranked_mv` (r24: -3.047 ps on 2); every hold scene meets in both modes, +1.2 ps at FF at worst (r24: +3.0 ps); 2 pins over their slew limit in each mode and corner, worst 0.358 ns against 0.32 ns at SS on two loads of one `u_sort` net (r24: 46 pins, 0.407 ns); parasitics and corners pass; the clocks check had not reported when this commit was made.
+- The sign-off's timing checks alone (`signoff run signoff/mvref.toml --only slack,electrical,clocks,parasitics,corners`, which had printed no verdict line when this commit was made; `runs/r26_signoff_timing.txt`): slack and electrical open with the figures under Open below (setup -4.503 ps at SS, every hold scene met, 2 pins over their slew limit); parasitics and corners pass; the clocks check had not reported when this commit was made.
 - The own checks of outline, pins and chains (`make floorplan-final`), SLVT share (`make vt-share`) and scan flush (`make scan-flush`) pass.
 - Not yet run: the whole `make signoff` (so no sign-off verdict), the hand-off views and the own checks that read them (`make views-check`, `make port-slack`), and `make abutment`. The integration notes and release notes still give r24's figures.
 
@@ -42,7 +42,7 @@ Closed:
 - Clock tree routed and extracted on r26's final database: insertion delay 349.1 ps against 350 ps (0.9 ps of margin), skew 70.5 ps against 80 ps, from `g_stack[0].u_stack/entry_mv[137]` (latest) to `g_lane[0].u_cost_lane/candidate[49]` (earliest) (`make clock-report`). The own checks that read a SPEF (`make clock-report`, `make views-check`, `make port-slack`) fail on any warning of the SPEF reader (commit 9722229); seen failing on r25's routed database, whose balance nets shared their buffers' names.
 - Outline: die 134.460 x 531.360 um (71,447 um2, under the die area goal of 72,400 um2), 52.7% utilization routed, aspect 3.95 (r26, `make floorplan-final`).
 - Own checks on r26's final database: outline, pins and chains, SLVT 24.83% of 223,252 cells, scan flush of the final netlist (nine chains, no mismatch), and the clock report.
-- Own checks on r24's final database (not yet run on r26's, section Status): hand-off views of both modes within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`; the shift models' scan and `scan_en` arcs among them), abutment of a copy and its mirror image (no short, no marker that neither copy has alone), scan flush of the final netlist, four-state reset simulation, the proof of the surviving mutant, SLVT 24.45% of the cells, outline, pins and chains.
+- Own checks on r24's final database that have not run on r26's (section Status): hand-off views of both modes within 0.01 ps of the routed macro at SS, TT and FF (`make views-check`; the shift models' scan and `scan_en` arcs among them), and abutment of a copy and its mirror image (no short, no marker that neither copy has alone).
 - The flow repeats exactly through the shift-mode hold stage: r17 to r20 gave the same figures to the picosecond there, each on a machine of its own. Global routing does not (next list).
 - A stopped detailed route resumes from its last complete iteration (commit b7211bb) and a stopped ECO keeps its finished rounds (commit 1ca4047); a stage runs again when the content of its inputs or the output of the stage before it changes (commit c4011e2). `make signoff` at commit 3787f65 kept every stage of r24's build folder and went straight to the sign-off.
 
@@ -76,7 +76,7 @@ Run r24 (`runs/r24_closing.rst`) takes the RTL with the restart fix (commit 4d09
 | pins over their slew limit, routed and extracted | 278 after the ECO (260 in the sign-off at SS) | 88 before the ECO | 37 before the ECO | 37 before the ECO | 76 before the ECO |
 | ECO repair | no setup margin: 18 min, +0.1 ps on its estimate | 15 ps margin on 648 endpoints: not ended after 75 min | 15 ps margin on the worst 121 of 608 endpoints: 46 min for the session, +15.03 ps on its estimate | 15 ps margin on the worst 78 of 392 endpoints: 24 min, +9.57 ps on its estimate (margin not met), 51 pins still over their slew limit on its estimate | 15 ps margin on the worst 68 of 344 endpoints: 31 min, +13.29 ps on its estimate (margin not met) |
 | ECO route and result (flow's extraction) | 0 markers after 7 iterations, 85 min; setup -13.25 ps, hold +2.04 ps | no ECO round | route stopped with the session | 0 markers after 6 iterations, 83 min, 48.9 GB resident, 19.4 GB swapped; setup -3.05 ps, hold +3.04 ps, 47 pins over their slew limit | 0 markers after 5 iterations, 98 min, 48.9 GB resident, 18.2 GB swapped; setup -4.50 ps, hold +1.23 ps, 4 pins over their slew limit |
-| sign-off on the final database | setup -13.251 ps on 86 endpoints, 260 pins over their slew limit at SS; stopped with the machine before six checks reported | none | none | setup -3.047 ps on 2 endpoints, hold +3.041 ps, 46 pins over their slew limit at SS; `SIGNOFF FAIL` on crossings (the configuration's, mended in commit 1f2478f), slack and electrical open; at commit 27cffba `SIGNOFF OPEN` on slack and electrical | timing checks alone: setup -4.503 ps on 4 endpoints, hold +1.2 ps at FF, 2 pins over their slew limit at SS; `SIGNOFF PARTIAL`, whole sign-off not run |
+| sign-off on the final database | setup -13.251 ps on 86 endpoints, 260 pins over their slew limit at SS; stopped with the machine before six checks reported | none | none | setup -3.047 ps on 2 endpoints, hold +3.041 ps, 46 pins over their slew limit at SS; `SIGNOFF FAIL` on crossings (the configuration's, mended in commit 1f2478f), slack and electrical open; at commit 27cffba `SIGNOFF OPEN` on slack and electrical | timing checks alone: setup -4.503 ps on 4 endpoints, hold +1.2 ps at FF, 2 pins over their slew limit at SS; no verdict line (clocks unfinished), whole sign-off not run |
 
 r22's ECO repair did not end in its session, so r22 has no ECO round. r23's first ECO attempt ended its repair but stopped in the incremental global route that follows (GRT-0116, overflow) before writing its database; with commit 9e51750 the second attempt repeated the repair move for move and wrote the repaired database, and its full reroute of the block was stopped with its session. r23 has no final database, GDS or sign-off, and its build folder is gone. r24's ECO repaired the block in 24 minutes and routed it again with no violation in 83 minutes; finish and GDS followed (`runs/r24_closing.rst`). Its build folder survived to the next session, where `make signoff` at commit 3787f65 kept every stage and judged the final database (section Status).
 
